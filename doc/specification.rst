@@ -100,13 +100,13 @@ to ``FRAME_ROWS`` - 1. R is ``data[23:16]``, G ``data[15:8]`` and B
    Cost              C = min(127, WH min(H, TH) + WL min(abs(YL - YR), TL)),      7
                      H = popcount(cL xor cR), cR and YR at (x - d, y)
    Out of range      C = 127 where x - d < 0
-   Arms              h-, h+ from 0 to 15; v-, v+ from 0 to 4                     4, 3
-   Vertical sum      V(x, y, d) = sum of C(x, y + k, d), k from -v- to v+          11
+   Arms              h-, h+ from 0 to 15; v-, v+ from 0 to 4                      4, 3
+   Vertical sum      V(x, y, d) = sum of C(x, y + k, d), k from -v- to v+         11
                      of pixel (x, y)
-   Region sum        A(x, y, d) = sum of V(x', y, d), x' from x - h- to x + h+      16
-   Region count      N(x, y) = sum of (v- + v+ + 1) over the same x'               9
+   Region sum        A(x, y, d) = sum of V(x', y, d), x' from x - h- to x + h+    16
+   Region count      N(x, y) = sum of (v- + v+ + 1) over the same x'              9
    Reciprocal        R(N) = floor((65536 + floor(N / 2)) / N)                     17
-   Normalised cost   Cn = min(1023, (A R(N) + 4096) >> 13)                         10
+   Normalised cost   Cn = min(1023, (A R(N) + 4096) >> 13)                        10
    Scanline          see below                                                    12
    Output            {min(255, c2 - c1), border, unique, d1}                      16
    ================  ===========================================================  =====

@@ -1,0 +1,21 @@
+// ----------------------------------------------------------------------------
+// cbca_clock_gate.sv
+// Integrated clock gate wrapper
+// ----------------------------------------------------------------------------
+
+module cbca_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  // Scan enable opens the gate, so every register behind it shifts.
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,30 @@
+// ----------------------------------------------------------------------------
+// fakeram7_64x256.sv
+// Simulation model of the 64 x 256 SRAM macro
+// ----------------------------------------------------------------------------
+
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] mem [64];
+
+  // Read data is valid for the one cycle after a read only. Writes and idle
+  // edges drive X, so a design that holds on to old read data fails.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out       <= 'x;
+    end else if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
