@@ -320,27 +320,25 @@ below. The total SRAM area is 32,415 um\ :sup:`2`.
                                  32 columns x 64 disparities    bits per word
    =====================  =====  =============================  ===============
 
-Rows are placed in a ring by the engine's row count r, which restarts at 0 with
-each frame. The memory maps are given below, with w the word within a row and
-i the item within a word, item i at bits ``W i + W - 1`` to ``W i`` for item
-width W.
+Rows are placed in a ring by their image row y, counted like the engine's row
+count r from 0 at each frame. The memory maps are given below, with w the word
+within a row and i the item within a word, item i at bits ``W i + W - 1`` to
+``W i`` for item width W. Integer division rounds down.
 
 .. table:: Memory maps
 
-   =====================  ================  =====================  ===================
-   Instance               Ring slot s       Address                Item i of word w
-   =====================  ================  =====================  ===================
-   ``u_right_row`` m      r mod 10 = m      w, 0 to 63             pixel 10 w + i:
-                                                                   luma 23:16, census
-                                                                   15:0
-   ``u_left_colour`` m    r mod 12, m = s/2 128 (s mod 2) + w,     pixel 5 w + i, RGB
-                                            w 0 to 127
-   ``u_left_census`` m    r mod 9, m = s/3  80 (s mod 3) + w,      census of pixel
-                                            w 0 to 79              8 w + i
-   ``u_right_luma``       r mod 6           40 s + w, w 0 to 39    luma of pixel
-                                                                   16 w + i
-   ``u_prefix_a``, ``_b`` column x mod 32   8 (x mod 32) + d / 8   P(x, d), i = d mod 8
-   =====================  ================  =====================  ===================
+   ======================  ===================  =======================  =====================
+   Instance                Row y is in          Address                  Item i of word w
+   ======================  ===================  =======================  =====================
+   ``u_right_row`` m       m = y mod 10         w, 0 to 63               pixel 10 w + i: luma
+                                                                         23:16, census 15:0
+   ``u_left_colour`` m     s = y mod 12,        128 (s mod 2) + w,       pixel 5 w + i, RGB
+                           m = s / 2            w 0 to 127
+   ``u_left_census`` m     s = y mod 9,         80 (s mod 3) + w,        census of pixel
+                           m = s / 3            w 0 to 79                8 w + i
+   ``u_right_luma``        s = y mod 6          40 s + w, w 0 to 39      luma of pixel 16 w + i
+   ``u_prefix_a``, ``_b``  column x, x mod 32   8 (x mod 32) + d / 8     P(x, d), i = d mod 8
+   ======================  ===================  =======================  =====================
 
 The last words of the colour and census rows hold unused items. The right-luma
 ring holds rows r - 6 to r - 1 in 240 words. The incoming row r overwrites the
