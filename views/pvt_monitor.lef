@@ -268,8 +268,8 @@ MACRO pvt_monitor
     END
   END VSS
 
-  # M5 blockage keeps 0.072 from signal pins and 0.096 from supply stripes,
-  # which is the wide-metal spacing of M5 plus margin.
+  # The M5 blockage stands 0.072 off the signal pins, the M5 wide-metal
+  # spacing, and 0.096 off the supply stripes.
   OBS
     LAYER M1 ;
       RECT 0.000 0.000 12.000 10.000 ;
