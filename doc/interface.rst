@@ -73,7 +73,7 @@ Each word on ``disp_data`` describes one left pixel, in raster order.
    =====  ==========  =====================================================
 
 Each frame is exactly 640 x ``FRAME_ROWS`` words. ``disp_sof`` is set on the
-first and ``disp_eol`` on the last word of every line. Without backpressure a
+word of pixel (0, 0) and ``disp_eol`` on the last word of every line. Without backpressure a
 word leaves at most 7 line periods plus 22 pixel periods after the later pixel
 of its pair was accepted.
 

@@ -165,7 +165,18 @@ resolved per stream, and each one sets ``STATUS.SYNC_ERR``.
 * A stream that holds its (0, 0) pixel while the other stream discards more
   than 320 x ``FRAME_ROWS`` pixels in seek (half a frame) drops the held pixel
   and returns to seek. Two streams that start a frame apart, after a reset of
-  ``rst_n`` alone or a lost ``eol``, then resume on the same frame.
+  ``rst_n`` alone or a lost ``eol``, then resume on the same frame. A stream
+  that has dropped its held pixel does not count towards the other stream's
+  limit until it holds a ``sof`` again. Without this, two streams that discard
+  at the same rate could drop each other's held pixel in turn for ever. The
+  rule pairs the two ``sof`` pixels nearest in time, so streams that are less
+  than half a frame apart resume on the same frame.
+
+A ``sof`` takes precedence over an ``eol`` on the same pixel, and a held
+``sof`` pixel that also carries ``eol`` acts as an early ``eol`` at x = 0. A
+missing ``eol`` on the last line completes the frame, and the pixels after it
+are discarded in seek. A ``sof`` that ends a discard pads every row after the
+faulty line. The ``eol`` pixel that ends a discard is itself discarded.
 
 ``DROP_COUNT`` counts every discarded pixel of either stream, the dropped held
 pixel included. Output frames are therefore always 640 x ``FRAME_ROWS`` words
