@@ -107,13 +107,17 @@ shadow are copied to the core only by a commit (section 3).
    0x02C   PVT_STATUS   RO      COUNT 15:0 (0), DONE 16 (0), ALARM 17 (0)
    ======  ===========  ======  ====================================================
 
-A write of ``FRAME_ROWS`` outside 8 to 480 is refused. STATUS.BUSY is set from
+A write of ``FRAME_ROWS`` outside 8 to 480 is refused (bits 8:0 are judged).
+Writes to read-only registers are ignored and complete without ``pslverr``.
+FRAME_COUNT and DROP_COUNT are kept on the APB side, so a reset of ``rst_n``
+alone leaves them, and a reset of ``presetn`` clears them. STATUS.BUSY is set from
 the acceptance of a frame's ``sof`` pair until its flush is done and the back
 end is empty. OVERFLOW is set when ``DROP_COUNT`` reaches 0xFFFF. BUSY,
 FRAME_COUNT and DROP_COUNT are snapshots of the core, at most about 20 ``pclk``
 cycles old.
 
-``CTRL.ENABLE`` allows the engine to start frames. Clearing it lets the frame
+``CTRL.ENABLE`` allows the engine to start frames. A reset of ``presetn``
+clears it, so the engine then stops at the next frame boundary. Clearing it lets the frame
 in progress finish, and no further ``sof`` pair is accepted. The streams'
 ready stays low while the engine is disabled between frames.
 

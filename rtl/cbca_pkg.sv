@@ -20,10 +20,8 @@ package cbca_pkg;
   localparam int FLUSH_ROWS  = 7;
 
   // Number formats
-  localparam int COST_BITS   = 7;
   localparam int VSUM_BITS   = 11;
   localparam int PREFIX_BITS = 16;
-  localparam int COUNT_BITS  = 9;
   localparam int RECIP_BITS  = 17;
   localparam int NORM_BITS   = 10;
   localparam int PATH_BITS   = 12;
