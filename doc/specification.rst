@@ -247,22 +247,34 @@ given below.
 
 .. table:: Stage-by-stage latency at LANES = 4 (cycles from slot start)
 
-   ======================================  ============  ==========
-   Stage                                   First group   Last group
-   ======================================  ============  ==========
-   Slot start, SRAM addresses              0             0
-   Row reads and window registers          1 to 3        1 to 3
-   Cost units                              see RTL       see RTL
-   Vertical sum, group g valid             F + g         F + 15
-   Prefix write and region reads           see RTL       see RTL
-   Normalised cost, group g valid          see RTL       see RTL
-   Scanline, M(x) ready                    see RTL       see RTL
-   Winner and output word                  see RTL       see RTL
-   Output FIFO write, ``disp_valid``       at most 56
-   ======================================  ============  ==========
+   ==============================================  ============  ==========
+   Stage                                           First group   Last group
+   ==============================================  ============  ==========
+   Census compare, first right-row address         0             0
+   Right-row reads, one word a cycle at most       1 to 2        up to 16
+   Slice window register                           2 to 3        up to 17
+   Lane extraction, census xor, luma distance      3             18
+   Hamming table, WL times distance                4             19
+   Clipped cost                                    5             20
+   Vertical sum, carry-save and add                6, 7          21, 22
+   Vertical sum valid (F = 8)                      8             23
+   Prefix add                                      9             24
+   Prefix write, reads of copies A and B           11, 12        25, 26
+   Read data registered                            14            28
+   Region sum A                                    15            30
+   Normalised cost valid                           19            34
+   Smoothed cost L valid                           32            39
+   M(x) ready                                      43
+   Winner and output word, FIFO write              45
+   ``disp_valid`` with the FIFO empty              46
+   ==============================================  ============  ==========
 
-F is the front end's delay, fixed by the RTL and recorded here once it is
-built.
+The arm builder's anchor outputs are registered at cycle 7 and travel with
+group 0. At ``LANES = 2`` the last group is valid at cycle 39, the FIFO write
+is at cycle 62 and ``disp_valid`` at cycle 63, against a budget of 128 cycles
+(4 pixel periods of 32 cycles). A column starts smoothing once half of its
+groups are in, so one column buffer of 64 entries serves the scanline unit,
+since each group is read before the next column overwrites it.
 
 6. Unit Interfaces
 ==================
@@ -361,8 +373,10 @@ has just left it, so the first words of a new row never share a macro with the
 last reads of the window. The left-colour ring covers rows r - 11 to r. The
 arm builder reads rows r - 11 to r - 3 and the left census rows r - 6 to r - 1.
 
-The prefix P(x, d) = P(x - 1, d) + V(x, d) modulo 2\ :sup:`16` runs on across
-lines and frames, and only differences within a line are used. The frontier
+The prefix P(x, d) = P(x - 1, d) + V(x, d) modulo 2\ :sup:`16` restarts at 0
+in the first slot of every line, whose frontier column (-3) lies outside the
+image. Only differences within a line are used, so the restart changes no
+result, and it leaves no unknown value in the delay line after a reset. The frontier
 column index runs with the slot column c - 3, so the ring index is
 (c - 3) mod 32. Since 640 is a multiple of 32, the columns that a line's drain
 slots write never overwrite a column that an anchor still needs. For anchor
@@ -392,7 +406,7 @@ beside its pins, so costs, not pixels, travel to the vertical adders.
                              reciprocal
    ``cbca_region_sum``       prefix accumulation (16-slot delay line), prefix macros,
                              differencing, normalisation
-   ``cbca_scanline``         ping-pong buffer, 2 x LANES smoothing lanes, minimum
+   ``cbca_scanline``         column buffer, 2 x LANES smoothing lanes, minimum   
    ``cbca_winner``           winner, second best, uniqueness, output word
    ``cbca_output``           output FIFO and markers
    ``cbca_sequencer``        slot timing, drain, flush, stall, credits, clock enables
