@@ -6,7 +6,7 @@
 package cbca_pkg;
 
   // Size
-  localparam int LANES       = 4;
+  localparam int LANES       = 2;
   localparam int DISPARITIES = 64;
   localparam int GROUPS      = DISPARITIES / LANES;
   localparam int GROUP_BITS  = $clog2(GROUPS);
