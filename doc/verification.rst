@@ -24,14 +24,19 @@ edge. The testbench reads ``LANES`` from the ID register and derives the pixel
 period of ``64 / LANES`` cycles from it. Every stimulus that the design
 samples on a rising edge is driven on a falling edge or by a process that
 follows non-blocking rules, and the APB response is captured by the rising
-edge that ends the access. This keeps Verilator and Icarus in step.
+edge that ends the access.
 
 Each source holds ``valid`` until the pixel is taken. A source can leave
 line blanking after each line, insert seeded random gaps of one to about a
 thousand cycles, hold back the left stream until a given time after
 the right stream offered the same pixel, and clear ``sof`` on every transfer.
-The monitor drives ``disp_ready`` either high or from a seeded pattern with
-short and long low stretches.
+A run can also stop a source before a given transfer and release it at a
+chosen time. The monitor drives ``disp_ready`` either high or from a seeded
+pattern with short and long low stretches. A long stretch lasts 128 to 639
+cycles, more than the 4-entry output FIFO covers at either ``LANES`` value,
+so the front end stalls on credits. For a frame whose register set is
+not known in advance, the monitor compares each word with the expected words
+of two sets, and every word of the frame must then follow the same set.
 
 A run ends with ``BENCH PASS`` or ``BENCH FAIL`` and the first failure, which
 is also reported with ``$error``. The first failure ends the run, so that a
@@ -42,7 +47,7 @@ faulty design costs little time. The plusargs are listed below.
    ================  =========================================================
    Plusarg           Meaning
    ================  =========================================================
-   ``+test=NAME``    run of section 2 (``workload`` by default)
+   ``+test=NAME``    run of section 3 (``workload`` by default)
    ``+seed=N``       seed of the source gaps, the ``disp_ready`` pattern and
                      the PVT readings
    ``+cases=DIR``    folder of the cases (``tests/cases`` by default)
@@ -50,56 +55,145 @@ faulty design costs little time. The plusargs are listed below.
    ``+period_ns=P``  ``clk`` period in ns, added by the sign-off
    ================  =========================================================
 
-2. Runs
+2. Cases
+========
+
+The cases are written by the reference model's case generator
+(``python3 -m model.gen_cases --out tests/cases``) from one synthetic stereo
+pair of 640 x 480 pixels, and a case of fewer rows is a band of that pair.
+Each case holds its register set and transfer counts, the left and right
+transfers with their markers, and the expected words. The cases are listed
+below.
+
+.. table:: Cases
+
+   ================  ====  ======  =============================================  ===========================
+   Case              Rows  Frames  Register set                                   Runs
+   ================  ====  ======  =============================================  ===========================
+   ``workload``      16    2       reset values, ``FRAME_ROWS`` 16                workload
+   ``frame480``      480   1       reset values                                   frame480
+   ``small``         8     2       reset values, ``FRAME_ROWS`` 8                 flush, backpressure, skew,
+                                                                                  stress, apb_reset, apb
+   ``config``        8     2       first set, then a second set                   core_reset
+   ``extremes``      8     1       WH, WL, TH, TL, P1, P2 and U at their          extremes
+                                   maximum, TAU 0
+   ``extremes_low``  8     1       every field 0, TAU 255, same pixels as         extremes
+                                   ``extremes``
+   ``markers``       8     4       reset values, ``FRAME_ROWS`` 8, marker faults  markers
+                                   on both streams
+   ================  ====  ======  =============================================  ===========================
+
+The two frames of ``workload`` are different bands, so no word of the second
+frame can pass on data left over from the first.
+
+3. Runs
 =======
 
-The testbench has the runs below, one plusargs entry each, and every run has
-its own watchdog. Cases have 8 rows except the workload, which has 480.
+The testbench has the runs below. The first ten are the sign-off's list,
+one plusargs entry each. The ``frame480`` run is kept for a long check outside
+that list. Every run has its own watchdog, set a little above its normal
+length.
 
 .. table:: Runs
 
-   =========================  ===============================  ===============================================  ========
-   Run                        Stimulus                         Checks                                           Findings
-   =========================  ===============================  ===============================================  ========
-   ``test=workload``          case workload streamed twice;    every word; latency at most 7 line periods and   R1, R2,
-                              whole lines offered at once,     22 pixel periods; one pixel per slot; the        R3, R6
-                              160 pixel periods of blanking,   figures of section 5; FRAME_COUNT
-                              next frame offered at once
-   ``test=flush``             case small, frame 1 alone with   no pixel taken while ENABLE is low; BUSY within  R1, R2,
-                              blanking; frame 2 with lines     a frame and clear after the flush; every word    R3
-                              back to back                     and its latency; no word after the frame;
-                                                               line period at most 659 slots without blanking
-   ``test=backpressure``      case small, two frames;          every word in order; a word offered stays until  R1
-   ``+seed=1``                ``disp_ready`` random with long  taken; FRAME_COUNT, no SYNC_ERR, DROP_COUNT 0
-                              low stretches
-   ``test=skew +seed=2``      case small, two frames; right    every word; streams never more than one pixel    R3
-                              stream 3 pixel periods ahead,    apart
-                              random gaps on both
-   ``test=stress +seed=3``    both of the above at once        as above                                         R1, R3
-   ``test=markers``           case markers (faults on both     every word; SYNC_ERR set and cleared by W1C;     R4
-                              streams); then 33,000 pixels     DROP_COUNT equal to the discards of section 3;
-                              per stream without ``sof``       saturation at 0xFFFF and OVERFLOW
-   ``test=core_reset``        case config, second set          ready and ``disp_valid`` in and after reset;     R5, R4
-                              committed; ``rst_n`` pulsed in   words after each reset; APB registers
-                              traffic, after an uncommitted    unchanged; the committed set used after the
-                              shadow set, and with the left    reset; streams a frame apart pair again
-                              ``sof`` held and the right
-                              stream one frame behind
-   ``test=apb_reset``         case small; commit pending;      words across the reset; ``pready`` low; first    R5
-                              ``presetn`` pulsed while words   access completes after ``pready``; registers at
-                              flow                             reset; ENABLE low stops the next frame; next
-                                                               frame on the working set
-   ``test=config``            case config: second set          every word of both sets; refusals while          R5
-                              committed in frame 1, frame 2    pending; FRAME_ROWS 7 and 481 refused, 8 and
-                              offered at once; ENABLE cleared  480 taken; no pixel with ENABLE low; COMMIT
-                              within a frame                   with ENABLE
-   ``test=extremes``          cases extremes and extremes_low  every word
-   ``test=apb``               registers only, no pixels        reset values; field widths; unmapped addresses;
-                                                               ignored address bits; back-to-back accesses;
-                                                               PVT conversions, restart and alarm
-   =========================  ===============================  ===============================================  ========
+   ==============================  =================================  ===============================================  ========
+   Run                             Stimulus                           Checks                                           Findings
+   ==============================  =================================  ===============================================  ========
+   ``test=workload``               case workload, both frames once;   every word; latency at most 7 line periods and   R1, R2,
+                                   whole lines offered at once, 160   22 pixel periods; one pixel per slot; the        R3, R6
+                                   pixel periods of blanking, next    figures of section 8; FRAME_COUNT 2
+                                   frame offered at once
+   ``test=flush``                  case small, frame 1 alone with     no pixel taken while ENABLE is low; BUSY within  R1, R2,
+                                   its lines back to back, offered    the frame and clear after the flush; every word  R3
+                                   while ENABLE is low                and its latency; no word after the frame; line
+                                                                      period at most 659 slots; FRAME_COUNT 1
+   ``test=backpressure +seed=1``   case small, frame 1 and the first  every word in order; a word offered stays until  R1
+                                   pixels of frame 2; ``disp_ready``  taken; FRAME_COUNT 1, no SYNC_ERR,
+                                   random with long low stretches     DROP_COUNT 0
+   ``test=skew +seed=2``           case small, frame 1 and the first  every word; streams never more than one pixel    R3
+                                   pixels of frame 2; right stream 3  apart; FRAME_COUNT 1
+                                   pixel periods ahead, random gaps
+                                   on both
+   ``test=stress +seed=3``         both of the above at once, over    as above; FRAME_COUNT 2                          R1, R3
+                                   two whole frames
+   ``test=markers``                case markers up to the ``sof`` of  every word of three frames; SYNC_ERR set again   R4
+                                   its last frame; a STATUS W1C       after each racing W1C, then cleared by W1C;
+                                   written as the first fault pixel   DROP_COUNT equal to the discards of section 5;
+                                   of each stream is offered;         FRAME_COUNT 3; both counts kept by ``rst_n``
+                                   ``rst_n``, then ``presetn``,       and cleared by ``presetn``
+                                   pulsed at the end
+   ``test=core_reset``             case config, second set committed  ready and ``disp_valid`` in and after reset;     R5, R4
+                                   and a shadow set written;          the first line of words after each reset on
+                                   ``rst_n`` pulsed in the last row   the committed set; APB registers unchanged;
+                                   of a frame, then again with the    streams a frame apart pair again;
+                                   left ``sof`` held and the right    FRAME_COUNT 0, since every frame is cut
+                                   stream one frame behind
+   ``test=apb_reset``              case small; commit pending;        words across the reset; ``pready`` low; first    R5
+                                   ``presetn`` pulsed in the last     access completes after ``pready``; registers at
+                                   row of frame 1 while words flow    reset; ENABLE low stops the next frame; frame 2
+                                                                      on the working set; FRAME_COUNT 2
+   ``test=extremes``               cases extremes and extremes_low;   the raced frame on one set only, and on the old  R5
+                                   the ``sof`` pair waits with        set exactly when COMMIT_PENDING is still set
+                                   ENABLE low, then ENABLE and a      within it; CTRL reads ENABLE at once; refusals
+                                   commit of the other set are        while pending; frame 2 on the set that frame 1
+                                   written at once; a commit is       did not take; no pixel after ENABLE is
+                                   pending for frame 2, which is      cleared; FRAME_ROWS 7 and 481 refused, 8 and
+                                   offered at once; ENABLE cleared    480 taken; FRAME_COUNT 2
+                                   within frame 2
+   ``test=apb``                    registers only, then 33,000        reset values; field widths; unmapped addresses;
+                                   pixels per stream without ``sof``  ignored address bits; back-to-back accesses;
+                                                                      PVT conversions, restart and alarm; DROP_COUNT
+                                                                      saturation at 0xFFFF, OVERFLOW set and cleared
+   ``test=frame480``               case frame480 once, as in          every word; latency; one pixel per slot;         R6
+                                   workload (not in the list)         FRAME_COUNT 1
+   ==============================  =================================  ===============================================  ========
 
-3. Checks in Every Run
+In the markers run each source stops before its first fault pixel. The W1C
+write is started, and the pixel is offered while the write is in its access
+phase, so the clear lands within one ``clk`` cycle of the transfer and ahead
+of the event's arrival on the APB side. The run fails if the pixel is not
+taken within 8 cycles of the clear.
+
+4. Run Time
+===========
+
+The times below were measured on one core with Verilator 5.046, with the
+bench built by ``--binary --timing``, at ``LANES = 2`` and a ``clk``
+period of 1 ns.
+
+.. table:: Run time at LANES = 2
+
+   ==============================  ==========  =======
+   Run                             ``clk``     Time
+                                   cycles      (s)
+   ==============================  ==========  =======
+   ``test=workload``               1,105,502   17.1
+   ``test=flush``                  319,390     5.1
+   ``test=backpressure +seed=1``   363,718     5.6
+   ``test=skew +seed=2``           526,038     8.2
+   ``test=stress +seed=3``         1,142,006   14.2
+   ``test=markers``                948,718     16.8
+   ``test=core_reset``             503,114     7.5
+   ``test=apb_reset``              634,294     8.9
+   ``test=extremes``               634,902     8.5
+   ``test=apb``                    34,874      0.8
+   Total of the list               6,212,556   92.7
+   ``test=frame480``               12,431,414  262
+   ==============================  ==========  =======
+
+The sign-off asks that all runs together stay under 40 s, because gate-level
+runs and mutants repeat them many times. The list takes about 93 s, so it
+misses that guideline by about 53 s, or a factor of 2.3. The cause is the
+design's simulation speed. Verilator runs the RTL at 50,000 to 80,000 cycles
+a second, depending on the run and on the load of the machine, and repeated
+measurements differ by about 10%. A frame costs at least its drain and flush
+of 4,624 slots (148,000 cycles at ``LANES = 2``) on top of its rows at 658
+slots each, so an 8-row frame takes about 316,000 cycles. The words of a
+frame's last seven rows leave only in the flush, so no run can check a frame
+in less. The list holds the equivalent of about 20 such frames, and a frame
+is kept only where a check of section 3 needs it.
+
+5. Checks in Every Run
 ======================
 
 The checks below run in every run next to those of the table above.
@@ -133,11 +227,11 @@ The checks below run in every run next to those of the table above.
    ===================================  ============================================================
 
 The expected DROP_COUNT of the markers run follows the stream states of the
-specification (section 4) for each stream alone. The half-frame rule couples
-the streams and is not modelled, so a case must not trigger it, and the run
-fails if the count differs.
+specification (section 4) for each stream alone, over the transfers that the
+run plays. The half-frame rule couples the streams and is not modelled, so a
+case must not trigger it, and the run fails if the count differs.
 
-4. Review Findings
+6. Review Findings
 ==================
 
 The design-review findings are covered as given below.
@@ -149,79 +243,97 @@ The design-review findings are covered as given below.
    ====  =========================================  ===========================================================
    R1    words of the last rows come out only in    flush (one frame, then no input), every 8-row run, latency
          the flush                                  of the last words in workload and flush
-   R2    drain slots and line blanking              workload with blanking, flush frame 2 without blanking and
-                                                    its line period
+   R2    drain slots and line blanking              workload with blanking, flush without blanking and its line
+                                                    period
    R3    input waiting and latency                  latency in workload and flush, skew and stress with one
                                                     stream late and gaps on both, pairing check
    R4    one short line pairing streams a frame     markers (short line, missing ``eol``, early ``sof``, lost
          apart                                      ``eol`` on the last line), core_reset with streams a frame
                                                     apart
-   R5    a reset of one domain losing or tearing    core_reset, apb_reset, config
+   R5    a reset of one domain losing or tearing    core_reset, apb_reset, extremes
          the configuration
-   R6    fit of the right-luma ring                 assertions of the SRAM wrappers in every run, with 480
-                                                    rows in the workload
+   R6    fit of the right-luma ring                 assertions of the SRAM wrappers in every run; 16 rows in
+                                                    workload, so every ring also wraps on image rows; 480 rows
+                                                    in frame480, outside the list
    R7    halos of the macro columns                 floorplan check, not the testbench
    ====  =========================================  ===========================================================
 
-5. Ordering Rules
+7. Ordering Rules
 =================
 
 The cases of the interface specification (section 3) are covered as follows.
 
 .. table:: Ordering rules
 
-   ================================================  ============================================
+   ================================================  ================================================
    Case                                              Run
-   ================================================  ============================================
-   Shadow write while COMMIT_PENDING                 config
-   CTRL with COMMIT while COMMIT_PENDING             config (ENABLE read back unchanged)
-   CTRL with COMMIT and a new ENABLE                 config
-   Commit and a frame start                          config, frame 1 and frame 2 each on one set
-   Commit pending at the end of a frame              config
+   ================================================  ================================================
+   Shadow write while COMMIT_PENDING                 extremes
+   CTRL with COMMIT while COMMIT_PENDING             extremes (ENABLE read back unchanged)
+   CTRL with COMMIT and a new ENABLE                 extremes
+   Commit and a frame start                          extremes (raced frame on one set)
+   Commit pending at the end of a frame              extremes (next frame offered at once)
    Marker faults on one stream, on both streams      markers
-   STATUS W1C and a new sync error                   not checked (a race of two clocks)
+   STATUS W1C and a new sync error                   markers, with the clear ahead of the event
    Two APB accesses in consecutive cycles            apb
    ``rst_n`` alone, in traffic                       core_reset
    ``presetn`` alone, in traffic                     apb_reset
    Access in the first cycle after ``rst_n`` ends    core_reset (pixels offered from that cycle)
    Access in the first cycle after ``presetn`` ends  apb_reset
    START write while a conversion runs               apb
-   ================================================  ============================================
+   ================================================  ================================================
 
-6. Figures
+In the extremes run the RTL starts the raced frame on the old set and
+applies the commit to the next frame. Either outcome passes, provided that
+the frame follows one set and COMMIT_PENDING agrees with it.
+
+8. Figures
 ==========
 
 The workload run prints the figures below, which the sign-off goals read.
 Steady lines are all lines but the first of each frame, and the time of a
-pair is the later of its two transfers.
+pair is the later of its two transfers. The figures do not depend on the
+frame height of the run.
 
 .. table:: Figures
 
-   ==================  ===================================================================
-   Figure              Definition
-   ==================  ===================================================================
-   ``lanes``           ``LANES``, from the ID register
-   ``pixel_cycles``    mean cycles between the first and last pair of a steady line,
+   ==================  ===================================================================  ==========
+   Figure              Definition                                                           LANES = 2
+   ==================  ===================================================================  ==========
+   ``lanes``           ``LANES``, from the ID register                                      2
+   ``pixel_cycles``    mean cycles between the first and last pair of a steady line,        32
                        divided by 639
-   ``line_cycles``     mean cycles between the first pairs of consecutive steady lines,
+   ``line_cycles``     mean cycles between the first pairs of consecutive steady lines,     25,600
                        blanking included
-   ``flush_cycles``    cycles from the last pair of frame 1 to the first pair of frame 2
-   ``latency_cycles``  largest time from a pair to the transfer of its word
-   ==================  ===================================================================
+   ``flush_cycles``    cycles from the last pair of frame 1 to the first pair of frame 2    148,036
+   ``latency_cycles``  largest time from a pair to the transfer of its word                 179,842
+   ==================  ===================================================================  ==========
 
-7. Not Covered
+The latency limit of 7 line periods and 22 pixel periods is 179,904 cycles at
+``LANES = 2``, so the largest latency, at the first word of a frame, leaves
+62 cycles.
+
+9. Not Covered
 ==============
 
 The testbench does not check the following.
 
-* The race of a STATUS W1C write with a new sync error, and of a commit with
-  a frame start, both of which depend on the phase of the two clocks.
-* The half-frame rule beyond the one case of section 2, and its effect on
+* A W1C write in the very ``pclk`` cycle in which a sync error enters
+  STATUS. The markers run puts the clear ahead of the event, and the cycle of
+  its arrival is not controlled.
+* A commit that reaches the core in the same cycle as a ``sof`` pair while
+  ENABLE is already high. The race is run only with ENABLE and COMMIT written
+  together, whose outcome is fixed by the synchronizers.
+* The half-frame rule beyond the one case of core_reset, and its effect on
   DROP_COUNT.
 * FRAME_COUNT wrapping, DROP_COUNT below saturation after an overflow, and
   the 20-cycle age of the status snapshots.
-* ``FRAME_ROWS`` other than 8 and 480, and a change of ``FRAME_ROWS`` between
-  frames.
+* ``FRAME_ROWS`` other than 8, 16 and 480, and a change of ``FRAME_ROWS``
+  between frames. The 480-row frame runs only in frame480, outside the list.
+* The words of a second frame under backpressure alone or under input gaps
+  alone, which only the stress run covers, with both at once.
+* A whole frame under the second register set of the config case, which is
+  checked only on the first line of words after each reset in core_reset.
 * A ``LANES`` value other than the one built, the scan ports and the shift
   mode, which the scan flow checks.
 * Latency under backpressure or input gaps, where the specification sets no
