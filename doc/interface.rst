@@ -139,8 +139,8 @@ The outcome is fixed wherever two requests meet on one register or resource.
    Shadow write while COMMIT_PENDING is set          refused with ``pslverr``, shadow unchanged
    CTRL write with COMMIT set while COMMIT_PENDING   refused with ``pslverr``, ENABLE unchanged too
    CTRL write with COMMIT and a new ENABLE           both take effect, ENABLE at once
-   Commit and a frame start                          if the core sees the request before it accepts the
-                                                     ``sof`` pair, the new settings apply to that frame;
+   Commit and a frame start                          if the core sees the request before the frame's first
+                                                     slot starts, the new settings apply to that frame;
                                                      otherwise to the next one. A frame never mixes settings
    Commit pending at the end of a frame              the next ``sof`` pair waits until the back end has
                                                      delivered the last word, then the copy is made

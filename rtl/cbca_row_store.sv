@@ -71,6 +71,38 @@ module cbca_row_store
       slot_delay_q <= {slot_delay_q[DELAYS-1:1], slot_start};
   end
 
+  // Datapath clocks
+  // Registers that load in the same cycle of every slot share one gate. The
+  // luma stages and the cost constants run on the front's active gate.
+  logic         active_clk;
+  logic [9:5]   column_clk;
+  logic [13:11] window_clk;
+
+  cbca_clock_gate u_active_gate (
+    .clk       (clk),
+    .enable    (front_active),
+    .scan_en   (scan_en),
+    .gated_clk (active_clk)
+  );
+
+  for (genvar c = 5; c <= 9; c++) begin : g_column_gate
+    cbca_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_delay_q[c]),
+      .scan_en   (scan_en),
+      .gated_clk (column_clk[c])
+    );
+  end
+
+  for (genvar c = 11; c <= 13; c++) begin : g_window_gate
+    cbca_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_delay_q[c]),
+      .scan_en   (scan_en),
+      .gated_clk (window_clk[c])
+    );
+  end
+
   // ==========================================================================
   // Slot context
   // ==========================================================================
@@ -511,76 +543,49 @@ module cbca_row_store
 
   // The newest right row is assembled in its slice, which takes the one-hot
   // item below in cycle 1 only.
-  logic [9:0]        right_item_q;
-  logic [7:0]        census_item_enable_q;
-  logic [7:0][15:0]  census_assembly;
-  logic [4:0][23:0]  colour_assembly;
-  logic [15:0][7:0]  luma_assembly;
+  logic [9:0] right_item_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      right_item_q         <= '0;
-      census_item_enable_q <= '0;
+      right_item_q <= '0;
     end else begin
       for (int i = 0; i < 10; i++)
         right_item_q[i] <= slot_start && (base_x10_item == 4'(i));
-      for (int i = 0; i < 8; i++)
-        census_item_enable_q[i] <= slot_start && (ahead_x[2:0] == 3'(i));
     end
   end
 
   assign slice_item = right_item_q;
 
-  for (genvar i = 0; i < 8; i++) begin : g_census_item
-    logic        item_clk;
-    logic [15:0] item_q;
+  // Every slot loads one item of each row in assembly, and a word is written
+  // only in the slot of its last item. The items therefore shift in from the
+  // top and stand in place when the word is written.
+  logic [7:0][15:0] census_assembly_q;
+  logic [4:0][23:0] colour_assembly_q;
+  logic [15:0][7:0] luma_assembly_q;
+  logic             assembly_clk;
+  logic             census_assembly_clk;
 
-    cbca_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (census_item_enable_q[i]),
-      .scan_en   (scan_en),
-      .gated_clk (item_clk)
-    );
+  cbca_clock_gate u_assembly_gate (
+    .clk       (clk),
+    .enable    (slot_start),
+    .scan_en   (scan_en),
+    .gated_clk (assembly_clk)
+  );
 
-    always_ff @(posedge item_clk)
-      item_q <= left_census;
+  cbca_clock_gate u_census_assembly_gate (
+    .clk       (clk),
+    .enable    (slot_delay_q[1]),
+    .scan_en   (scan_en),
+    .gated_clk (census_assembly_clk)
+  );
 
-    assign census_assembly[i] = item_q;
+  always_ff @(posedge assembly_clk) begin
+    colour_assembly_q <= {slot_left_rgb, colour_assembly_q[4:1]};
+    luma_assembly_q   <= {slot_right_luma, luma_assembly_q[15:1]};
   end
 
-  for (genvar i = 0; i < 5; i++) begin : g_colour_item
-    logic        item_clk;
-    logic [23:0] item_q;
-
-    cbca_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (slot_start && (base_c5_item == 3'(i))),
-      .scan_en   (scan_en),
-      .gated_clk (item_clk)
-    );
-
-    always_ff @(posedge item_clk)
-      item_q <= slot_left_rgb;
-
-    assign colour_assembly[i] = item_q;
-  end
-
-  for (genvar i = 0; i < 16; i++) begin : g_luma_item
-    logic       item_clk;
-    logic [7:0] item_q;
-
-    cbca_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (slot_start && (base_column[3:0] == 4'(i))),
-      .scan_en   (scan_en),
-      .gated_clk (item_clk)
-    );
-
-    always_ff @(posedge item_clk)
-      item_q <= slot_right_luma;
-
-    assign luma_assembly[i] = item_q;
-  end
+  always_ff @(posedge census_assembly_clk)
+    census_assembly_q <= {left_census, census_assembly_q[7:1]};
 
   // ==========================================================================
   // Right row macros
@@ -663,7 +668,7 @@ module cbca_row_store
   logic              lane_clash;
 
   assign colour_write      = pixel_q && (c5_item_q == 3'd4);
-  assign colour_write_data = {8'd0, colour_assembly};
+  assign colour_write_data = {8'd0, colour_assembly_q};
 
   always_comb begin
     logic [3:0] offset;
@@ -817,16 +822,8 @@ module cbca_row_store
   logic [1:0][15:0] luma_sum_q;
   logic [1:0][15:0] luma_carry_q;
   logic [1:0][7:0]  lane_luma;
-  logic             luma_clk;
 
-  cbca_clock_gate u_luma_gate (
-    .clk       (clk),
-    .enable    (front_active),
-    .scan_en   (scan_en),
-    .gated_clk (luma_clk)
-  );
-
-  always_ff @(posedge luma_clk) begin
+  always_ff @(posedge active_clk) begin
     luma_pixel_q <= lane_pixel;
     for (int lane = 0; lane < 2; lane++)
       {luma_carry_q[lane], luma_sum_q[lane]} <= luma_partial(luma_pixel_q[lane]);
@@ -875,17 +872,9 @@ module cbca_row_store
   logic [SLICES-1:0]      luma_load_q;
 
   for (genvar k = 0; k < 9; k++) begin : g_colour_column
-    logic        load_clk;
     logic [23:0] colour_q;
 
-    cbca_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (slot_delay_q[colour_cycle(k)]),
-      .scan_en   (scan_en),
-      .gated_clk (load_clk)
-    );
-
-    always_ff @(posedge load_clk)
+    always_ff @(posedge column_clk[colour_cycle(k)])
       colour_q <= lane_pixel[colour_lane(k)];
 
     assign colour_column_out[k] = colour_q;
@@ -933,17 +922,9 @@ module cbca_row_store
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_left_column
-    logic       load_clk;
     logic [7:0] luma_q;
 
-    cbca_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (slot_delay_q[window_cycle(b)]),
-      .scan_en   (scan_en),
-      .gated_clk (load_clk)
-    );
-
-    always_ff @(posedge load_clk)
+    always_ff @(posedge window_clk[window_cycle(b)])
       luma_q <= lane_luma[window_lane(b)];
 
     assign left_column_out[b] = luma_q;
@@ -1016,7 +997,7 @@ module cbca_row_store
       .ce    (census_ce_q[i]),
       .we    (census_we_q),
       .addr  (census_addr_q),
-      .wdata (census_assembly),
+      .wdata (census_assembly_q),
       .rdata (read_data)
     );
 
@@ -1081,7 +1062,6 @@ module cbca_row_store
   logic              luma_capture_clk;
   logic [127:0]      luma_capture_q;
   logic [7:0]        luma_byte;
-  logic [3:0]        right_load_q;
   logic [3:0][7:0]   right_column_out;
   logic [127:0]      luma_read_data;
 
@@ -1092,7 +1072,6 @@ module cbca_row_store
       luma_ce_q    <= 1'b0;
       luma_we_q    <= 1'b0;
       luma_read_q  <= 1'b0;
-      right_load_q <= '0;
     end else begin
       luma_we_q <= 1'b0;
       luma_ce_q <= 1'b0;
@@ -1109,7 +1088,6 @@ module cbca_row_store
         luma_we_q   <= 1'b1;
       end
       luma_read_q  <= luma_ce_q && !luma_we_q;
-      right_load_q <= slot_delay_q[7:4];
     end
   end
 
@@ -1120,7 +1098,7 @@ module cbca_row_store
     .ce    (luma_ce_q),
     .we    (luma_we_q),
     .addr  (luma_addr_q),
-    .wdata (luma_assembly),
+    .wdata (luma_assembly_q),
     .rdata (luma_read_data)
   );
 
@@ -1136,18 +1114,11 @@ module cbca_row_store
 
   assign luma_byte = luma_capture_q[8*ahead_column_q[3:0] +: 8];
 
+  // Window row b is captured in cycle 4 + b and loads in cycle 5 + b.
   for (genvar b = 0; b < 4; b++) begin : g_right_column
-    logic       load_clk;
     logic [7:0] luma_q;
 
-    cbca_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (right_load_q[b]),
-      .scan_en   (scan_en),
-      .gated_clk (load_clk)
-    );
-
-    always_ff @(posedge load_clk)
+    always_ff @(posedge column_clk[5 + b])
       luma_q <= luma_byte;
 
     assign right_column_out[b] = luma_q;
@@ -1163,20 +1134,12 @@ module cbca_row_store
   logic [6:0]       hamming_limit_q;
   logic [16:0][6:0] cost_table_q;
   logic [6:0]       cost_limit_q;
-  logic             constant_clk;
-
-  cbca_clock_gate u_constant_gate (
-    .clk       (clk),
-    .enable    (front_active),
-    .scan_en   (scan_en),
-    .gated_clk (constant_clk)
-  );
 
   function automatic logic [6:0] clip127(input logic [10:0] value);
     return (value > 11'd127) ? 7'd127 : value[6:0];
   endfunction
 
-  always_ff @(posedge constant_clk) begin
+  always_ff @(posedge active_clk) begin
     hamming_limit_q <= clip127(11'(cfg_wh) * 11'(cfg_th));
     cost_limit_q    <= clip127(11'(cfg_wl) * 11'(cfg_tl));
     for (int h = 0; h <= 16; h++)

@@ -105,6 +105,7 @@ module cbca_sequencer
   logic                   idle;
   logic                   gap_ok;
   logic                   credit_ok;
+  logic                   can_start;
   logic                   first;
   logic                   due;
   logic                   start_now;
@@ -114,8 +115,8 @@ module cbca_sequencer
   assign credit_ok = !retire_flag_q || credit_q != '0;
 
   // A frame starts on a sof pair, with no configuration copy outstanding
-  assign first = idle && left_frame_ready && right_frame_ready
-              && enable && cfg_loaded && !cfg_request && !cfg_load_q;
+  assign can_start = idle && enable && cfg_loaded && !cfg_request && !cfg_load_q;
+  assign first     = can_start && left_frame_ready && right_frame_ready;
 
   // Pixel slots wait for the pair, drain and flush slots are due at once
   assign due = running_q && credit_ok
@@ -131,7 +132,10 @@ module cbca_sequencer
   assign last_column   = last_column_q;
   assign last_row      = last_row_q;
   assign accept_enable = cfg_loaded;
-  assign seek_enable   = enable;
+
+  // A stream in seek takes pixels only while a frame could start, so the next
+  // frame's sof waits for the flush, the back end and a pending copy.
+  assign seek_enable   = can_start;
 
   // Slot spacing
   always_ff @(posedge clk) begin
