@@ -1,0 +1,147 @@
+# ------------------------------------------------------------------------------
+# Makefile
+# Build, flow and check targets of cbca
+# ------------------------------------------------------------------------------
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+
+# ------------------------------------------------------------------------------
+# Physical flow
+# ------------------------------------------------------------------------------
+
+# Each stage runs again only when the hash of its inputs changes. The hash is
+# kept beside the stage's output, and a stage that fails leaves none.
+
+# Inputs and build folder, which a development run may point elsewhere
+DESIGN_JSON ?= design.json
+RTL_FILES   ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+SDC         ?= constraints/func.sdc
+FLOW_DIR    ?= build/cbca
+THREADS     ?= 4
+
+# Project views and scripts that more than one stage reads
+MONITOR_LEF   := views/pvt_monitor.lef
+MONITOR_LIBS  := views/pvt_monitor_ss.lib views/pvt_monitor_tt.lib views/pvt_monitor_ff.lib
+FLOW_COMMON   := flow/settings.tcl flow/common.tcl
+CONSTRAINTS   := $(sort $(SDC) $(wildcard constraints/*.sdc constraints/*.tcl))
+
+# Tools, at a fixed thread count so that runs repeat exactly
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+STAGE    := $(PYTHON) flow/stage.py --build $(FLOW_DIR) --value FLOW_HOME=$(FLOW_HOME)
+
+export BUILD_DIR := $(FLOW_DIR)
+export RTL_FILES
+export SDC_FILE  := $(SDC)
+
+IMAGE_STAGE ?= 4_place
+
+.PHONY: synth floorplan pdn place flow-image clean-flow
+
+synth:
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files ($(DESIGN_JSON) missing or without \"files\")"; exit 1; }
+	@$(STAGE) 1_synth --out $(FLOW_DIR)/1_synth.v \
+	  --inputs flow/synth.tcl flow/synth_report.py flow/settings.tcl $(RTL_FILES) $(MONITOR_LEF) $(MONITOR_LIBS) \
+	  -- yosys -c flow/synth.tcl
+
+floorplan: synth
+	@$(STAGE) 2_floorplan --prev 1_synth --out $(FLOW_DIR)/2_floorplan.odb \
+	  --inputs flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) \
+	  -- $(OPENROAD) flow/floorplan.tcl
+
+pdn: floorplan
+	@$(STAGE) 3_pdn --prev 2_floorplan --out $(FLOW_DIR)/3_pdn.odb \
+	  --inputs flow/pdn.tcl $(FLOW_COMMON) $(MONITOR_LEF) \
+	  -- $(OPENROAD) flow/pdn.tcl
+
+place: pdn
+	@$(STAGE) 4_place --prev 3_pdn --out $(FLOW_DIR)/4_place.odb \
+	  --inputs flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  -- $(OPENROAD) flow/place.tcl
+
+# Picture of a stage's layout, macros and cells without the grid
+flow-image:
+	@test -f $(FLOW_DIR)/$(IMAGE_STAGE).odb || { echo "flow-image: no $(FLOW_DIR)/$(IMAGE_STAGE).odb"; exit 1; }
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$(IMAGE_STAGE) $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
+	@echo "flow-image: $(FLOW_DIR)/reports/$(IMAGE_STAGE).png"
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# ------------------------------------------------------------------------------
+# Model and cases
+# ------------------------------------------------------------------------------
+
+CASES_DIR := build/cases
+
+.PHONY: model-test cases cases-check
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# The committed cases must equal what the generator writes now.
+cases:
+	$(PYTHON) -m model.gen_cases --out tests/cases
+
+cases-check:
+	rm -rf $(CASES_DIR)
+	$(PYTHON) -m model.gen_cases --out $(CASES_DIR)
+	@for case in $$(ls $(CASES_DIR)); do \
+	  diff -r -q tests/cases/$$case $(CASES_DIR)/$$case || { echo "cases-check: $$case differs from its generator"; exit 1; }; \
+	done
+	@echo "cases-check: every case equals its generator's output"
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF      := signoff run signoff/cbca.toml
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: function early signoff-full
+
+# Each run gets its own folder, since a run empties the one it writes.
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+early: place
+	$(SIGNOFF) --early $(FLOW_DIR)/4_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_STAGE ?= place
+
+.PHONY: floorplan-check floorplan-check-bad xprop vt-mix
+
+floorplan-check: place
+	FLOORPLAN_ODB=$(FLOW_DIR)/4_place.odb FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) FLOORPLAN_CHAINS=1 \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The check must fail on a database with a turned macro and a moved monitor.
+floorplan-check-bad: place
+	mkdir -p build/checks
+	FLOORPLAN_ODB=$(FLOW_DIR)/4_place.odb FLOORPLAN_BAD_ODB=build/checks/bad_floorplan.odb \
+	  openroad -exit -no_init tests/cases/bad_floorplan.tcl
+	@if FLOORPLAN_ODB=build/checks/bad_floorplan.odb FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) FLOORPLAN_CHAINS=1 \
+	  openroad -exit -no_init scripts/check_floorplan.tcl; then \
+	  echo "floorplan-check-bad: the check passed a bad database"; exit 1; \
+	else \
+	  echo "floorplan-check-bad: the check failed the bad database, as it must"; \
+	fi
+
+xprop:
+	$(PYTHON) scripts/check_xprop.py --out build/checks/xprop
+
+vt-mix: place
+	$(PYTHON) scripts/check_vt_mix.py $(FLOW_DIR)/4_place.odb
+
+# ------------------------------------------------------------------------------
+# Test command
+# ------------------------------------------------------------------------------
+
+.PHONY: check
+
+check: model-test cases-check function xprop place early floorplan-check floorplan-check-bad vt-mix
+	@echo "check: all targets passed"

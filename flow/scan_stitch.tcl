@@ -1,0 +1,170 @@
+# ------------------------------------------------------------------------------
+# scan_stitch.tcl
+# Scan chains stitched by placement
+# ------------------------------------------------------------------------------
+
+set block        [ord::get_db_block]
+set band_height  [dbu 10.0]
+
+# Chains 0 to 14 on clk and 15 on pclk, so no chain crosses a domain
+set chain_clocks [concat [lrepeat 15 clk] pclk]
+
+proc port_net {name} {
+  global block
+  foreach bterm [$block getBTerms] {
+    if {[string map {\\ {}} [$bterm getName]] eq $name} {
+      return [$bterm getNet]
+    }
+  }
+  error "no port $name"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Clock port behind a flop, through clock gates, buffers and inverters
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set source [net_driver $net]
+    if {$source eq ""} {
+      break
+    }
+    set inst   [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+proc output_net {inst pin} {
+  global block
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}
+
+# ------------------------------------------------------------------------------
+# Flops by clock, in serpentine order
+# ------------------------------------------------------------------------------
+
+# Bands of the die are walked east and west in turn, so that neighbours in a
+# chain are neighbours in the layout.
+set flops [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_port [$inst findITerm CLK]]
+  if {![dict exists $flops $clock]} {
+    error "scan flop [$inst getName] is clocked from '$clock', not clk or pclk"
+  }
+  lassign [$inst getLocation] x y
+  set band [expr {$y / $band_height}]
+  set key  [expr {$band % 2 ? -$x : $x}]
+  dict lappend flops $clock [list $band $key $inst]
+}
+
+set ordered [dict create]
+dict for {clock entries} $flops {
+  set entries [lsort -integer -index 1 $entries]
+  set entries [lsort -integer -index 0 $entries]
+  dict set ordered $clock [lmap entry $entries {lindex $entry 2}]
+}
+
+# ------------------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------------------
+
+set chains {}
+foreach clock {clk pclk} {
+  set members [dict get $ordered $clock]
+  set count   [llength [lsearch -all $chain_clocks $clock]]
+  if {[llength $members] < $count} {
+    error "[llength $members] $clock flops for $count chains"
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {$i * [llength $members] / $count}]
+    set last  [expr {($i + 1) * [llength $members] / $count - 1}]
+    set chain [lrange $members $first $last]
+    # A chain must not end on a synchronizer's first stage, whose output
+    # would then reach a port.
+    for {set turn 0} {[string match *meta_q* [[lindex $chain end] getName]]} {incr turn} {
+      if {$turn == [llength $chain]} {
+        error "chain $i holds only synchronizer first stages"
+      }
+      set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+    }
+    lappend chains $chain
+  }
+}
+
+# Links run QN to SI, so every link inverts (SDFH has only QN).
+set old_ties {}
+set report [open $report_dir/4_place_scan.rpt w]
+puts $report [format "%-6s %-6s %7s  %s" chain clock flops "first / last"]
+set index 0
+foreach chain $chains clock $chain_clocks {
+  set previous [port_net "scan_in\[$index\]"]
+  foreach inst $chain {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      lappend old_ties [$si getNet]
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [output_net $inst QN]
+  }
+
+  # scan_out is tied low in the RTL; its port moves onto the last QN.
+  set port_net [port_net "scan_out\[$index\]"]
+  set port [lindex [$port_net getBTerms] 0]
+  $port disconnect
+  $port connect $previous
+  lappend old_ties $port_net
+
+  puts $report [format "%-6d %-6s %7d  %s / %s" $index $clock [llength $chain] \
+    [string map {\\ {}} [[lindex $chain 0] getName]] \
+    [string map {\\ {}} [[lindex $chain end] getName]]]
+  incr index
+}
+close $report
+
+# Ties left without a load go.
+set removed 0
+foreach net [lsort -unique $old_ties] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    set source [net_driver $net]
+    if {$source eq "" || ![string match TIE* [[[$source getInst] getMaster] getName]]} {
+      continue
+    }
+    odb::dbInst_destroy [$source getInst]
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "scan stitch: [llength $chains] chains, $removed ties removed"
