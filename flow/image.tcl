@@ -20,4 +20,8 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
-save_image -width 2400 {*}$options $report_dir/$stage.png
+set width 2400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}$options $report_dir/$stage.png
