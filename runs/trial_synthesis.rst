@@ -8,9 +8,10 @@ Run 1 and 2: Trial Synthesis of LANES
 =====================================
 
 The whole RTL was synthesized flat at the SS corner by ``flow/synth.tcl``,
-once at ``LANES = 4`` and once at ``LANES = 2``, on the RTL that commit
-``1cb394c`` holds, before the output markers were qualified. The flow's area
-report gave the figures below.
+once at ``LANES = 4`` and once at ``LANES = 2``, on the working tree of the
+RTL while the datapath units were still under test, before their first
+commit (``1cb394c``). The flow's area report gave the figures below. Run 4
+repeats the synthesis on committed RTL.
 
 .. table:: Synthesis at both lane counts
 
