@@ -31,8 +31,8 @@ line blanking after each line, insert seeded random gaps of one to about a
 thousand cycles, hold back the left stream until a given time after
 the right stream offered the same pixel, and clear ``sof`` on every transfer.
 A run can also stop a source before a given transfer and release it at a
-chosen time. The monitor drives ``disp_ready`` either high or from a seeded
-pattern with short and long low stretches. A long stretch lasts 128 to 639
+chosen time. The monitor drives ``disp_ready`` high, in a probe sweep
+(section 3) or from a seeded pattern with short and long low stretches. A long stretch lasts 128 to 639
 cycles, more than the 4-entry output FIFO covers at either ``LANES`` value,
 so the front end stalls on credits. For a frame whose register set is
 not known in advance, the monitor compares each word with the expected words
@@ -109,13 +109,15 @@ length.
                                                                       period at most 659 slots; FRAME_COUNT 1
    ``test=backpressure +seed=1``   case small, frame 1 and the first  every word in order; a word offered stays until  R1
                                    pixels of frame 2; ``disp_ready``  taken; FRAME_COUNT 1, no SYNC_ERR,
-                                   random with long low stretches     DROP_COUNT 0
+                                   in the probe sweep, then random    DROP_COUNT 0
+                                   with long low stretches
    ``test=skew +seed=2``           case small, frame 1 and the first  every word; streams never more than one pixel    R3
                                    pixels of frame 2; right stream 3  apart; FRAME_COUNT 1
                                    pixel periods ahead, random gaps
                                    on both
-   ``test=stress +seed=3``         both of the above at once, over    as above; FRAME_COUNT 2                          R1, R3
-                                   two whole frames
+   ``test=stress +seed=3``         the random ``disp_ready`` and the  as above; FRAME_COUNT 2                          R1, R3
+                                   skew above at once, over two
+                                   whole frames
    ``test=markers``                case markers up to the ``sof`` of  every word of three frames; SYNC_ERR set again   R4
                                    its last frame; a STATUS W1C       after each racing W1C, then cleared by W1C;
                                    written as the first fault pixel   DROP_COUNT equal to the discards of section 5;
@@ -154,6 +156,17 @@ phase, so the clear lands within one ``clk`` cycle of the transfer and ahead
 of the event's arrival on the APB side. The run fails if the pixel is not
 taken within 8 cycles of the clear.
 
+The random ``disp_ready`` pattern seldom raises ready in the very cycle in
+which a word enters a partly full output FIFO, so the backpressure run starts
+its output with a probe sweep. From a full FIFO, ready is high for L cycles
+(L from 1 to 3), then low, then high for one more cycle D cycles after the
+last of them, and then low for (L + 1) x 64 / ``LANES`` + 80 cycles, so that
+the FIFO fills again. D steps by one cycle from 1 to L x 64 / ``LANES`` + 80
+for each L. The credits returned by the first L transfers start words that
+reach the FIFO at fixed delays, so some probe takes a word in the cycle in
+which another is written, with 1, 2 or 3 words held. The sweep takes about
+110,000 cycles at ``LANES = 2``, and the random pattern follows it.
+
 4. Run Time
 ===========
 
@@ -169,7 +182,7 @@ period of 1 ns.
    ==============================  ==========  =======
    ``test=workload``               1,105,502   17.1
    ``test=flush``                  319,390     5.1
-   ``test=backpressure +seed=1``   363,718     5.6
+   ``test=backpressure +seed=1``   414,998     6.8
    ``test=skew +seed=2``           526,038     8.2
    ``test=stress +seed=3``         1,142,006   14.2
    ``test=markers``                948,718     16.8
@@ -177,13 +190,13 @@ period of 1 ns.
    ``test=apb_reset``              634,294     8.9
    ``test=extremes``               634,902     8.5
    ``test=apb``                    34,874      0.8
-   Total of the list               6,212,556   92.7
+   Total of the list               6,263,836   93.9
    ``test=frame480``               12,431,414  262
    ==============================  ==========  =======
 
 The sign-off asks that all runs together stay under 40 s, because gate-level
-runs and mutants repeat them many times. The list takes about 93 s, so it
-misses that guideline by about 53 s, or a factor of 2.3. The cause is the
+runs and mutants repeat them many times. The list takes about 94 s, so it
+misses that guideline by about 54 s, or a factor of 2.3. The cause is the
 design's simulation speed. Verilator runs the RTL at 50,000 to 80,000 cycles
 a second, depending on the run and on the load of the machine, and repeated
 measurements differ by about 10%. A frame costs at least its drain and flush
@@ -339,3 +352,40 @@ The testbench does not check the following.
 * Latency under backpressure or input gaps, where the specification sets no
   bound.
 * Timing, power and layout.
+
+10. Surviving Mutants
+=====================
+
+The control-logic mutants below pass every run. Each was applied by hand to
+a copy of the RTL and run through the whole list, and none changes a port
+within the behaviour that the specifications define. The mutant run
+simulates the RTL without its assertions.
+
+.. table:: Surviving mutants
+
+   ==========================================  ===============================================================
+   Mutant                                      Reason it is not seen at the ports
+   ==========================================  ===============================================================
+   ``cbca_apb``, clear condition of            The clear is already true in every cycle without a setup
+   ``prdata`` stuck at 1                       phase. ``pready`` rises on the edge that takes the first setup
+                                               phase after a reset, and the completing edge ends the access,
+                                               so ``prdata`` differs only when ``psel`` stays high with
+                                               ``penable`` low after an access, which APB does not allow
+   ``cbca_cdc``, update condition of the       The hold registers are loaded two ``clk`` cycles before the
+   FRAME_COUNT snapshot inverted               request rises and held until the acknowledge, so the snapshot
+                                               copied in the cycle before the update equals the one copied in
+                                               it, and FRAME_COUNT adds the same value
+   ``cbca_cost_slice``, reset of ``land_q``    The upper window word is loaded once more in the first reset
+   lost                                        cycle. Every later land reloads it before use, and after a
+                                               reset the slices work on rows outside the image for 7 rows
+   ``cbca_row_store``, chip enable of the      Extra reads of rows outside the census window. The census
+   right-luma macro stuck at 1                 treats those points as outside the image, so the captured bytes
+                                               reach no output. Some of the reads fall on word 240, beyond the
+                                               ring, and the address assertion of the SRAM wrapper fails in
+                                               every run but apb, so the testbench catches this mutant only
+                                               with assertions on
+   ==========================================  ===============================================================
+
+The output FIFO mutant that writes a word arriving under a transfer at
+occupancy 3 into the wrong entry is caught by the probe sweep of the
+backpressure run (section 3).

@@ -43,10 +43,15 @@ reset check, the mode constraints with a written reason for every exception,
 the floorplan to the specification, and placed timing at SS.
 
 Open, each with its figure in signoff/pending: clock tree, routing, GDS,
-extraction and every check that reads them; gate-level simulation; coverage;
-the monitor's IR drop; the testbench's run time, which takes about 140 s
-against the sign-off's 40 s guideline because the design simulates at about
-40,000 cycles/s.
+extraction and every check that reads them; gate-level simulation; coverage,
+whose Verilator build stops on a clock selected by a function in the row
+store's sensitivity lists; the shift simulation through every chain; the
+monitor's IR drop. The testbench's ten runs take about 140 s against the
+sign-off's 40 s guideline, because the design simulates at about 40,000
+cycles/s. The mutant check passes (30 of 30 general and 15 of 20 control
+mutants caught in its last recorded run); a later test of the output FIFO
+catches one of the five control survivors, and the verification plan gives
+the reason why each of the other four changes nothing at the ports.
 
 ## Documents
 
