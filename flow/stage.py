@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import fcntl
 import hashlib
 import os
 import subprocess
@@ -47,6 +48,15 @@ def main():
     args.command = sys.argv[split + 1 :]
     if not args.command:
         sys.exit(f"{args.name}: no command given")
+
+    # Two runs on one build folder would overwrite each other's databases, so
+    # the second stops at once.
+    os.makedirs(args.build, exist_ok=True)
+    lock = open(os.path.join(args.build, ".lock"), "w")
+    try:
+        fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
+    except BlockingIOError:
+        sys.exit(f"{args.name}: another flow run holds {args.build}")
 
     stamp = os.path.join(args.build, args.name + ".hash")
     log_dir = os.path.join(args.build, "logs")
