@@ -21,7 +21,7 @@ described in the verification plan (*Agouti-CBCA Verification Plan*).
    ====  ========  ==============================================  ==============================================  ==============================
    Item  Severity  Failing case                                    Fix                                             Covered by
    ====  ========  ==============================================  ==============================================  ==============================
-   R1    high      FRAME_ROWS = 8, one frame, then no input: the   The back end advances on its own valid bits     bench run ``one_frame``
+   R1    high      FRAME_ROWS = 8, one frame, then no input: the   The back end advances on its own valid bits     bench run ``flush``
                    last words of the frame waited in the back end  and stops only for a full output FIFO
                    for a slot that never came
    R2    high      At 800 pixel periods a line, the last 18        18 drain slots after every line, with their     bench run ``workload``
@@ -34,15 +34,15 @@ described in the verification plan (*Agouti-CBCA Verification Plan*).
                    frame N + k with right frame N + k + 1 for      early ``sof`` closes that stream's frame with
                    good                                            padding; early and missing ``eol`` pad or
                                                                    discard within the line
-   R5    medium    A reset of one domain lost the configuration,   The core reloads the committed bank after its   bench runs ``reset_core`` and
-                   or a presetn during a pending commit let the    reset; the bank is reset only when the          ``reset_apb``
+   R5    medium    A reset of one domain lost the configuration,   The core reloads the committed bank after its   bench runs ``core_reset`` and
+                   or a presetn during a pending commit let the    reset; the bank is reset only when the          ``apb_reset``
                    core copy a changing bus                        handshake is idle
    R6    medium    Six right-luma rows and the incoming row need   The incoming row overwrites the oldest in       SRAM wrapper assertion in every
                    280 words of a 256-word macro                   place, each word after its last read, in 240    run; census compared through
                                                                    words                                           every multi-row run
    R7    medium    Five stacked 64 x 256 macros leave 7.8 um of    The macros of a column abut, with halos only    floorplan check script on the
                    a 241 um core, too little for halos             on the corridor side and at the column ends     placed database
-   R8    high      Left ``sof`` held, then ``rst_n`` alone: the    A stream holding (0, 0) drops it when the       bench run ``reset_core``
+   R8    high      Left ``sof`` held, then ``rst_n`` alone: the    A stream holding (0, 0) drops it when the       bench run ``core_reset``
                    right stream holds frame n while the left       other stream discards more than half a frame;
                    seeks frame n + 1, and every later frame is     a ``sof`` ends a missing-``eol`` discard
                    paired one apart
@@ -50,10 +50,10 @@ described in the verification plan (*Agouti-CBCA Verification Plan*).
                    FIFO entry while three words were in flight;    exceed the words in flight, so the back end
                    the back end stopped and the prefix ring        never stops
                    overwrote a column still needed
-   R10   high      ``rst_n`` alone after an uncommitted shadow     A committed bank on ``pclk``, loaded only by    bench run ``reset_core``
+   R10   high      ``rst_n`` alone after an uncommitted shadow     A committed bank on ``pclk``, loaded only by    bench run ``core_reset``
                    write: the core reloaded the half-written       a commit, is the source of every copy
                    shadow set
-   R11   medium    A commit pending at a frame end was copied      The next frame's first slot waits until the     bench run ``config``
+   R11   medium    A commit pending at a frame end was copied      The next frame's first slot waits until the     bench run ``extremes``
                    while the last three words of the frame were    back end is empty, then the copy is made
                    still in the scanline and winner units
    R12   medium    The asynchronous assertion of the reset         Two plain flip-flops after each reset           timing sign-off (reset
