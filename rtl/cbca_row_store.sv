@@ -872,10 +872,13 @@ module cbca_row_store
   logic [SLICES-1:0]      luma_load_q;
 
   for (genvar k = 0; k < 9; k++) begin : g_colour_column
+    localparam int CYCLE = colour_cycle(k);
+    localparam int LANE  = colour_lane(k);
+
     logic [23:0] colour_q;
 
-    always_ff @(posedge column_clk[colour_cycle(k)])
-      colour_q <= lane_pixel[colour_lane(k)];
+    always_ff @(posedge column_clk[CYCLE])
+      colour_q <= lane_pixel[LANE];
 
     assign colour_column_out[k] = colour_q;
   end
@@ -922,10 +925,13 @@ module cbca_row_store
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_left_column
+    localparam int CYCLE = window_cycle(b);
+    localparam int LANE  = window_lane(b);
+
     logic [7:0] luma_q;
 
-    always_ff @(posedge window_clk[window_cycle(b)])
-      luma_q <= lane_luma[window_lane(b)];
+    always_ff @(posedge window_clk[CYCLE])
+      luma_q <= lane_luma[LANE];
 
     assign left_column_out[b] = luma_q;
   end
