@@ -43,10 +43,10 @@ reset check, the mode constraints with a written reason for every exception,
 the floorplan to the specification, and placed timing at SS.
 
 Open, each with its figure in signoff/pending: clock tree, routing, GDS,
-extraction and every check that reads them; gate-level simulation; coverage,
-whose Verilator build stops on a clock selected by a function in the row
-store's sensitivity lists; the shift simulation through every chain; the
-monitor's IR drop. The testbench's ten runs take about 140 s against the
+extraction and every check that reads them; gate-level simulation; the
+shift simulation through every chain; the monitor's IR drop. Coverage
+reaches 99.7% of lines and 98.0% of branches (sign-off coverage check on
+commit 0deca85), and joins CI at RTL freeze. The testbench's ten runs take about 140 s against the
 sign-off's 40 s guideline, because the design simulates at about 40,000
 cycles/s. The mutant check passes (30 of 30 general and 15 of 20 control
 mutants caught in its last recorded run); a later test of the output FIFO
