@@ -3,9 +3,9 @@
 .. Placed timing at the slow corner
 .. ----------------------------------------------------------------------------
 
-============================
-Run 3 and 4: Placed Timing
-============================
+================================
+Run 3, 4 and 7: Placed Timing
+================================
 
 The flow ran from synthesis to placement with scan flops swapped in and
 stitched into 16 chains, the clock gates of the RTL, 5% OCV and 30 ps of
@@ -44,3 +44,13 @@ pins on their edges, routing layers M2 to M7, 16 chains by domain), and the
 early sign-off run on the same database passed its lock, sdc, constrained,
 exceptions and placement items. Global placement took about 35 minutes on 4
 threads, most of it in timing-driven iterations.
+
+Run 7 is the test command's own run from a clean clone of commit
+``1e1e04b``, which holds the sequencer fix of ``9020bf5``, on 8 threads. It
+gave 77,119 synthesized cells (10,480 um\ :sup:`2`), setup WNS +2.7 ps and
+TNS 0 at SS, +187.5 ps at TT, hold -16.4 ps at FF with ideal clocks, 88,135
+instances, 12,096 um\ :sup:`2` of cells and 53.9% utilization. The floorplan
+check passed all ten items, the Vt mix was 8.4% SLVT, and the early sign-off
+passed. Placement took 40 minutes. The slack is smaller than in run 4 for
+the same paths, since the placer's timing-driven passes land differently on
+a changed netlist, and it is still met.

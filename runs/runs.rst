@@ -27,8 +27,10 @@ Cell counts are standard cells of the synthesized netlist.
    4    placement           2      78,303   +24.5   0.0     -17.0    n/a       n/a  placement.rst
    5    testbench, 11 runs  4      RTL      n/a     n/a     n/a      n/a       n/a  early_sof.rst
    6    four-state reset    2      RTL      n/a     n/a     n/a      n/a       n/a  xprop_markers.rst
+   7    placement, CI       2      77,119   +2.7    0.0     -16.4    n/a       n/a  placement.rst
    ===  ==================  =====  =======  ======  ======  =======  ========  ===  ===================
 
-The area at placement was 15,367 um\ :sup:`2` of cells in run 3 and 12,279
-um\ :sup:`2` in run 4, at 54.0% utilization over the core with the macros.
+The area at placement was 15,367 um\ :sup:`2` of cells in run 3, 12,279
+um\ :sup:`2` in run 4 and 12,096 um\ :sup:`2` in run 7, at 53.9 to 54.0%
+utilization over the core with the macros.
 Figures on SRAM paths rest on the typical-only SRAM views and are estimates.

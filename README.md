@@ -23,17 +23,17 @@ figure, with the run that made it (runs/runs.rst lists the runs).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz | +24.5 ps WNS at placement, ideal clocks | run 4, 5c38a1d |
+| Core clock, setup at SS with OCV | 1.0 GHz | +2.7 ps WNS, TNS 0, at placement with ideal clocks | run 7, 1e1e04b |
 | Hold at SS and FF | met | not measured: no clock tree yet | |
-| Cells | about 50,000 (estimate) | 78,303 at synthesis, 90,540 instances placed | run 4, 5c38a1d |
+| Cells | about 50,000 (estimate) | 77,119 at synthesis, 88,135 instances placed | run 7, 1e1e04b |
 | Pixel rate | 64 / LANES cycles a pixel | 32 cycles at LANES = 2 | bench workload, 9020bf5 |
 | Frame rate | 150 x LANES / 4 frames/s | 80.4 frames/s (160.8 scaled to four lanes) | bench workload, 9020bf5 |
 | Latency | 7 rows + 22 pixel periods | 179,842 of 179,904 cycles | bench workload, 9020bf5 |
-| Starting utilization | 52% | 52.0% at the floorplan, 54.0% placed | run 4, 5c38a1d |
-| Monitor centre | (0.40 W, 0.60 H), N | within 0.09 um, N, fixed | floorplan check, run 4 |
-| Monitor keep-out | 2 um halo, no M1 to M4 | met | floorplan check, run 4 |
-| SLVT share | at most 32% | 10.1% | vt_mix, run 4 |
-| Scan | 16 chains by domain | 15 x 1,009 on clk, 262 on pclk | floorplan check, run 4 |
+| Starting utilization | 52% | 52.0% from the formula, 53.9% placed | run 7, 1e1e04b |
+| Monitor centre | (0.40 W, 0.60 H), N | within 0.03 um, N, fixed | floorplan check, run 7 |
+| Monitor keep-out | 2 um halo, no M1 to M4 | met | floorplan check, run 7 |
+| SLVT share | at most 32% | 8.4% | vt_mix, run 7 |
+| Scan | 16 chains by domain | 15 x 1,008 to 1,009 on clk, 262 on pclk | floorplan check, run 7 |
 | Static IR drop | 2% per rail, 1% at the monitor | not measured: no routed layout | |
 | Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN | |
 
