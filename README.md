@@ -9,6 +9,10 @@ region for 64 disparities, smooths it along each scanline and emits one
 
 ![Placed floorplan](doc/floorplan.png)
 
+The picture shows run 4 after placement: the two right-row columns face
+the corridor, the monitor stands at (0.40 W, 0.60 H), and the 256 x 128
+pairs hold the four corners.
+
 ## Status
 
 The block is not signed off. The RTL, its testbench, the constraints and
@@ -46,9 +50,10 @@ Open, each with its figure in signoff/pending: clock tree, routing, GDS,
 extraction and every check that reads them; gate-level simulation; the
 shift simulation through every chain; the monitor's IR drop. Coverage
 reaches 99.7% of lines and 98.0% of branches (sign-off coverage check on
-commit 0deca85), and joins CI at RTL freeze. The testbench's ten runs take about 140 s against the
-sign-off's 40 s guideline, because the design simulates at about 40,000
-cycles/s. The mutant check passes (30 of 30 general and 15 of 20 control
+commit 0deca85), and joins CI at RTL freeze. The testbench's ten runs take
+about 140 s against the sign-off's 40 s guideline, because the design
+simulates at about 40,000 cycles/s. `make check` takes about 50 minutes,
+most of it in timing-driven global placement. The mutant check passes (30 of 30 general and 15 of 20 control
 mutants caught in its last recorded run); a later test of the output FIFO
 catches one of the five control survivors, and the verification plan gives
 the reason why each of the other four changes nothing at the ports.
@@ -78,6 +83,6 @@ check of the block from signoff/cbca.toml.
 |---|---|
 | `make check` | the test command: model self-tests, cases, testbench and mutants by `signoff`, flow through placement, early sign-off, floorplan check |
 | `make place` | synthesis, floorplan, power grid and placement into build/cbca |
-| `make signoff` | every stage to GDS, the full sign-off run and the project's own checks |
 
 CI runs `.ci/run`, which installs the Python packages and calls `make check`.
+The full run to GDS (`make signoff`) is not written yet.
