@@ -53,10 +53,10 @@ reaches 99.7% of lines and 98.0% of branches (sign-off coverage check on
 commit 0deca85), and joins CI at RTL freeze. The testbench's ten runs take
 about 140 s against the sign-off's 40 s guideline, because the design
 simulates at about 40,000 cycles/s. `make check` takes about 50 minutes,
-most of it in timing-driven global placement. The mutant check passes (30 of 30 general and 15 of 20 control
-mutants caught in its last recorded run); a later test of the output FIFO
-catches one of the five control survivors, and the verification plan gives
-the reason why each of the other four changes nothing at the ports.
+most of it in timing-driven global placement. The mutant check passes with 30 of 30 general and 16 of 20 control
+mutants caught (test command on commit 53b7988); the verification plan gives
+the reason why each of the four control survivors changes nothing at the
+ports.
 
 ## Documents
 
