@@ -9,6 +9,13 @@ set build_dir   $::env(BUILD_DIR)
 set report_dir  $build_dir/reports
 file mkdir $report_dir
 
+# Fillers: the placer fills each gap with the filler of its neighbours'
+# threshold voltage, so every flavour in use gives its fillers.
+set filler_cells {}
+foreach flavour $flavours {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+
 # ------------------------------------------------------------------------------
 # Loading
 # ------------------------------------------------------------------------------
@@ -123,6 +130,35 @@ proc layout_areas {} {
     }
   }
   return [list $cells $macros]
+}
+
+# Every SRAM signal pin centred on an M4 track. The pins are 24 nm high, and
+# the router reaches one only on a track (DRT-0255 otherwise). Signal pins of
+# both SRAMs share their offset from the pitch with the clock pin, so the clock
+# pin stands for them.
+proc check_sram_tracks {} {
+  global sram_masters
+  set block [ord::get_db_block]
+  set grid  [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  if {$grid eq "NULL"} {
+    error "no M4 tracks"
+  }
+  lassign [$grid getGridPatternY 0] origin count pitch
+  set off {}
+  foreach inst [macro_instances] {
+    if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set pin [[$inst findITerm clk] getBBox]
+    set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {($centre - $origin) % $pitch != 0} {
+      lappend off "[$inst getName] ([expr {($centre - $origin) % $pitch}] dbu off)"
+    }
+  }
+  if {[llength $off] > 0} {
+    error "[llength $off] SRAMs have their pins between M4 tracks: [join $off {, }]"
+  }
+  puts "SRAM pins: every SRAM on the M4 tracks"
 }
 
 proc macro_instances {} {

@@ -79,10 +79,24 @@ set pair_height    [$pair_master getHeight]
 set channel        [snap_up [dbu $pair_channel] $site_width]
 set margin         [dbu $die_margin]
 
-# Right-row macros stack at a whole number of rows, so that each stays on the
-# row grid; the column then stands 0.18 um taller than five macro heights.
-set stack_pitch    [snap_up $right_height $row_height]
-set column_base    [snap_up $halo $row_height]
+# Macro rows. The SRAM signal pins are 24 nm high on M4 and reach the router
+# only on a track, which the pins meet when the macro's origin lies on the M4
+# pitch (0.048 um, tracks 0.012 um off it, as the pins are in the macro's
+# frame). The row grid (0.27 um) meets that pitch every 2.16 um from the
+# core's edge, so every SRAM's y snaps to that step.
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set m4_pitch       [[$tech findLayer M4] getPitch]
+set macro_step     [expr {$row_height * $m4_pitch / [gcd $row_height $m4_pitch]}]
+
+# Right-row macros stack at a whole number of macro steps, so that each stays
+# on the row grid and the tracks, with 0.72 um between neighbours.
+set stack_pitch    [snap_up $right_height $macro_step]
+set column_base    [snap_up $halo $macro_step]
 set column_top     [snap_up [expr {$column_base + 4 * $stack_pitch + $right_height + $halo}] $row_height]
 
 # Floors that keep the arrangement. The core holds the columns with their end
@@ -137,11 +151,11 @@ proc find_macro {path master} {
   error "no $master at $path"
 }
 
-# Origin snapped down onto the site and row grid of the core
+# Origin snapped down onto the site grid and the macro step of the core
 proc place_macro_at {inst x y orient} {
-  global core_x core_y site_width row_height
+  global core_x core_y site_width macro_step
   set x [expr {$core_x + [snap_down [expr {$x - $core_x}] $site_width]}]
-  set y [expr {$core_y + [snap_down [expr {$y - $core_y}] $row_height]}]
+  set y [expr {$core_y + [snap_down [expr {$y - $core_y}] $macro_step]}]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
@@ -208,6 +222,7 @@ if {$placed != [llength [macro_instances]]} {
   error "$placed macros placed, the netlist has [llength [macro_instances]]"
 }
 check_macros
+check_sram_tracks
 
 # ------------------------------------------------------------------------------
 # Halos and keep-outs
