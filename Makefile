@@ -41,7 +41,7 @@ export SDC_FILE  := $(SDC)
 
 IMAGE_STAGE ?= 4_place
 
-.PHONY: synth floorplan pdn place cts-lower cts grt route final gds views flow-image clean-flow
+.PHONY: synth floorplan pdn place cts-lower cts grt route eco final gds views flow-image clean-flow
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files ($(DESIGN_JSON) missing or without \"files\")"; exit 1; }
@@ -83,6 +83,13 @@ route: grt
 	@$(STAGE) 6_2_route --prev 6_1_grt --out $(FLOW_DIR)/6_2_route.odb \
 	  --inputs flow/route.tcl $(FLOW_COMMON) $(MONITOR_LEF) \
 	  -- $(OPENROAD_ROUTE) flow/route.tcl
+
+# Hold repair on the routed database. Not yet in the chain: the final stage
+# still reads 6_2_route until the ECO's own result has been judged.
+eco: route
+	@$(STAGE) 6_3_eco --prev 6_2_route --out $(FLOW_DIR)/6_3_eco.odb \
+	  --inputs flow/eco.tcl flow/report.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  -- $(OPENROAD_ROUTE) flow/eco.tcl
 
 final: route
 	@$(STAGE) 6_final --prev 6_2_route --out $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v \

@@ -1,0 +1,130 @@
+# ------------------------------------------------------------------------------
+# eco.tcl
+# Hold repair on the routed database, with extracted parasitics
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/report.tcl
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+# Sign-off extracts afresh, so the repair aims a little past zero.
+set hold_margin_ps    10
+set setup_margin_ps   0
+
+# ------------------------------------------------------------------------------
+# Design, corners and routed parasitics
+# ------------------------------------------------------------------------------
+
+read_corners
+read_stage 6_2_route
+check_sram_tracks
+source $platform_dir/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_3_eco_before.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_3_eco_before.spef
+}
+
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_dont_use [lsearch -all -inline -not $dont_use SDF*]
+write_stage_reports 6_3_eco_before
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+remove_fillers
+set_layers
+global_route -start_incremental
+
+# Hold is repaired with the test ports free, so the scan links, which shift
+# mode alone times, get their buffers too. Case analysis is restored after.
+set held {}
+foreach port [get_ports {test_mode scan_en}] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value ne "X"} {
+    lappend held $port $value
+    unset_case_analysis $port
+  }
+}
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+foreach {port value} $held {
+  set_case_analysis $value $port
+}
+
+# Only the new cells move: every other one is locked while they are
+# legalised, and placed again after.
+set added {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $added] cells added"
+
+# Every net on a new cell lost or gained pins: its wires go, so that the
+# router draws it again.
+set torn [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $torn [$net getName]]} {
+      continue
+    }
+    dict set torn [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco: [dict size $torn] nets rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Detailed routing and filler
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -verbose 1
+filler_placement $filler_cells
+check_placement -verbose -report_file_name $report_dir/6_3_eco_legality.rpt
+global_connect
+check_supplies
+
+set violations 0
+if {[file exists $report_dir/6_3_eco_drc.rpt]} {
+  set handle [open $report_dir/6_3_eco_drc.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+set report [open $report_dir/6_3_eco.rpt w]
+puts $report [format "%-26s %12d" cells_added [llength $added]]
+puts $report [format "%-26s %12d" nets_rerouted [dict size $torn]]
+puts $report [format "%-26s %12d" router_violations $violations]
+close $report
+
+write_db $build_dir/6_3_eco.odb
