@@ -71,12 +71,12 @@ cts-lower: place
 
 cts: cts-lower
 	@$(STAGE) 5_cts --prev 5_1_cts_lower --out $(FLOW_DIR)/5_cts.odb \
-	  --inputs flow/cts.tcl flow/report.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  --inputs flow/cts.tcl flow/report.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/cts.tcl
 
 grt: cts
 	@$(STAGE) 6_1_grt --prev 5_cts --out $(FLOW_DIR)/6_1_grt.odb \
-	  --inputs flow/grt.tcl flow/report.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  --inputs flow/grt.tcl flow/report.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/grt.tcl
 
 route: grt
@@ -88,7 +88,7 @@ route: grt
 # still reads 6_2_route until the ECO's own result has been judged.
 eco: route
 	@$(STAGE) 6_3_eco --prev 6_2_route --out $(FLOW_DIR)/6_3_eco.odb \
-	  --inputs flow/eco.tcl flow/report.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  --inputs flow/eco.tcl flow/report.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD_ROUTE) flow/eco.tcl
 
 final: route

@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/report.tcl
+source flow/repair.tcl
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -204,20 +205,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps
 
-# Hold is repaired with the test ports free, so the scan links, which shift
-# mode alone times, get their buffers too. Case analysis is restored after.
-set held {}
-foreach port [get_ports {test_mode scan_en}] {
-  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
-  if {$value ne "X"} {
-    lappend held $port $value
-    unset_case_analysis $port
-  }
-}
-repair_timing -hold -hold_margin $hold_margin_ps
-foreach {port value} $held {
-  set_case_analysis $value $port
-}
+repair_hold_free $hold_margin_ps
 
 detailed_placement
 estimate_parasitics -placement

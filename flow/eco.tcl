@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/report.tcl
+source flow/repair.tcl
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -12,7 +13,6 @@ source flow/report.tcl
 
 # Sign-off extracts afresh, so the repair aims a little past zero.
 set hold_margin_ps    10
-set setup_margin_ps   0
 
 # ------------------------------------------------------------------------------
 # Design, corners and routed parasitics
@@ -49,20 +49,7 @@ remove_fillers
 set_layers
 global_route -start_incremental
 
-# Hold is repaired with the test ports free, so the scan links, which shift
-# mode alone times, get their buffers too. Case analysis is restored after.
-set held {}
-foreach port [get_ports {test_mode scan_en}] {
-  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
-  if {$value ne "X"} {
-    lappend held $port $value
-    unset_case_analysis $port
-  }
-}
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
-foreach {port value} $held {
-  set_case_analysis $value $port
-}
+repair_hold_free $hold_margin_ps
 
 # Only the new cells move: every other one is locked while they are
 # legalised, and placed again after.

@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/report.tcl
+source flow/repair.tcl
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -63,23 +64,11 @@ proc repair_setup {} {
 reroute repair_drive
 reroute repair_setup
 
-# Hold, with the test ports free, so that the scan links, which shift mode
-# alone times, get their buffers too; case analysis is restored after. Inside
-# incremental routing the repair made no progress in 25 minutes, while on the
-# routed estimates alone it met a 15 ps margin in 17 minutes, so it runs
-# outside, and global routing runs again for the new buffers' nets.
-set held {}
-foreach port [get_ports {test_mode scan_en}] {
-  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
-  if {$value ne "X"} {
-    lappend held $port $value
-    unset_case_analysis $port
-  }
-}
-repair_timing -hold -hold_margin $hold_margin_ps
-foreach {port value} $held {
-  set_case_analysis $value $port
-}
+# Hold. Inside incremental routing the repair made no progress in 25
+# minutes, while on the routed estimates alone it met a 15 ps margin in 17
+# minutes, so it runs outside, and global routing runs again for the new
+# buffers' nets.
+repair_hold_free $hold_margin_ps
 detailed_placement
 global_route -guide_file $build_dir/6_1_grt.guide -congestion_iterations 100 \
   -congestion_report_file $report_dir/6_1_grt_congestion_hold.rpt -verbose
