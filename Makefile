@@ -81,19 +81,19 @@ grt: cts
 
 route: grt
 	@$(STAGE) 6_2_route --prev 6_1_grt --out $(FLOW_DIR)/6_2_route.odb \
-	  --inputs flow/route.tcl $(FLOW_COMMON) $(MONITOR_LEF) \
+	  --inputs flow/route.tcl flow/routed.tcl $(FLOW_COMMON) $(MONITOR_LEF) \
 	  -- $(OPENROAD_ROUTE) flow/route.tcl
 
 # Hold repair on the routed database. Not yet in the chain: the final stage
 # still reads 6_2_route until the ECO's own result has been judged.
 eco: route
 	@$(STAGE) 6_3_eco --prev 6_2_route --out $(FLOW_DIR)/6_3_eco.odb \
-	  --inputs flow/eco.tcl flow/report.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  --inputs flow/eco.tcl flow/report.tcl flow/repair.tcl flow/routed.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD_ROUTE) flow/eco.tcl
 
 final: route
 	@$(STAGE) 6_final --prev 6_2_route --out $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v \
-	  --inputs flow/finish.tcl flow/report.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  --inputs flow/finish.tcl flow/report.tcl flow/routed.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/finish.tcl
 
 gds: final

@@ -6,6 +6,7 @@
 source flow/common.tcl
 source flow/report.tcl
 source flow/repair.tcl
+source flow/routed.tcl
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -21,17 +22,7 @@ set hold_margin_ps    10
 read_corners
 read_stage 6_2_route
 check_sram_tracks
-source $platform_dir/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_3_eco_before.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/6_3_eco_before.spef
-}
-
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+load_routed_timing $build_dir/6_3_eco_before.spef
 set_dont_use [lsearch -all -inline -not $dont_use SDF*]
 write_stage_reports 6_3_eco_before
 
@@ -93,25 +84,12 @@ global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_conges
 # ------------------------------------------------------------------------------
 
 detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -verbose 1
-filler_placement $filler_cells
-check_placement -verbose -report_file_name $report_dir/6_3_eco_legality.rpt
-global_connect
-check_supplies
+fill_core 6_3_eco
 
-set violations 0
-if {[file exists $report_dir/6_3_eco_drc.rpt]} {
-  set handle [open $report_dir/6_3_eco_drc.rpt]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $handle
-}
 set report [open $report_dir/6_3_eco.rpt w]
 puts $report [format "%-26s %12d" cells_added [llength $added]]
 puts $report [format "%-26s %12d" nets_rerouted [dict size $torn]]
-puts $report [format "%-26s %12d" router_violations $violations]
+puts $report [format "%-26s %12d" router_violations [router_violations $report_dir/6_3_eco_drc.rpt]]
 close $report
 
 write_db $build_dir/6_3_eco.odb

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/routed.tcl
 
 read_stage 6_1_grt
 if {![grt::have_routes]} {
@@ -31,31 +32,12 @@ check_antennas -report_file $report_dir/6_2_route_antenna.rpt
 write_db $build_dir/6_2_route_unfilled.odb
 
 # ------------------------------------------------------------------------------
-# Filler
+# Filler and checks
 # ------------------------------------------------------------------------------
 
-# Plain fillers carry only the rails, so they go in after routing.
-filler_placement $filler_cells
-check_placement -verbose -report_file_name $report_dir/6_2_route_legality.rpt
-global_connect
-check_supplies
-
-# ------------------------------------------------------------------------------
-# Checks
-# ------------------------------------------------------------------------------
-
-set violations 0
-if {[file exists $report_dir/6_2_route_drc.rpt]} {
-  set handle [open $report_dir/6_2_route_drc.rpt]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $handle
-}
+fill_core 6_2_route
 set report [open $report_dir/6_2_route.rpt w]
-puts $report [format "%-26s %12d" router_violations $violations]
+puts $report [format "%-26s %12d" router_violations [router_violations $report_dir/6_2_route_drc.rpt]]
 close $report
 
 write_db $build_dir/6_2_route.odb
