@@ -4,7 +4,7 @@
 .. ----------------------------------------------------------------------------
 
 ===========================
-First Full Pass, Runs 12-13
+First Full Pass, Runs 12-17
 ===========================
 
 1. Clock Tree and Global Routing (Run 12)
@@ -94,9 +94,137 @@ places to look, since the move onto the tracks shifts the stripes against the
 vias of the SRAM grid. At this rate the route needs several hours at twelve
 threads.
 
-3. Not Checked
+3. Hold Repair Trial at Global Routing (Run 14)
+===============================================
+
+Run 14 loaded run 12's global-routing database in a session of its own, with
+the stage's corners, SDC and cell set, freed ``test_mode`` and ``scan_en``,
+estimated parasitics from the global routes and ran ``repair_timing -hold
+-hold_margin 15`` without incremental routing, at three threads.
+
+.. table:: Run 14 figures
+
+   ======================  ===========  ===========
+   Figure                  Before       After
+   ======================  ===========  ===========
+   Hold WNS at FF          -66.2 ps     +15.0 ps
+   Hold WNS at SS          -80.6 ps     +15.7 ps
+   Setup WNS at SS         +5.3 ps      +2.0 ps
+   Endpoints below margin  3,764        0
+   Hold buffers            n/a          2,397 (+0.9% area)
+   Time                    n/a          997 s
+   ======================  ===========  ===========
+
+The worst endpoint at the start (a scan link into ``u_vertical_sum``,
+launched 303 ps and captured 404 ps after the clock edge at FF, but 584 and
+566 ps at SS) has 828 ps of setup slack, so buffers there cost no setup.
+The repair that run 12 stopped had run inside incremental routing, which is
+what made it slow. The global routing stage now repairs hold this way and
+routes again for the new nets (``flow/grt.tcl``).
+
+4. Detailed Routing to Zero Violations (Run 15)
+===============================================
+
+Run 15 routed run 12's global-routing database with the route stage of run
+13 (SRAMs moved onto the M4 tracks) at twelve threads. The stamps of the
+clock tree and global routing stages were rewritten to the hashes of their
+scripts after commit c54cdda, which moved only their report writing into
+``flow/report.tcl``; the databases are run 12's.
+
+.. table:: Run 15 router passes
+
+   =====================  =========  ==========
+   Pass                   Time       Violations
+   =====================  =========  ==========
+   pin access             5 min 56   n/a
+   0                      49 min 31  29,276
+   1                      62 min 07  3,277
+   2                      32 min 15  2,063
+   3                      16 min 57  46
+   4 (guides tiles)       1 min 46   4
+   5 (guides tiles)       0 min 00   4
+   6 (stubborn tiles)     2 min 16   0
+   =====================  =========  ==========
+
+The router finished with no violations after 2 h 45 min, at a peak of 37.6
+GB::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 848027 um.
+   Total number of vias = 1004824.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The filler step then stopped the stage before it wrote the database::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+The stage named only the fillers of the first flavour (LVT), and the placer
+needs those of every threshold voltage next to a gap. The stage now names
+the fillers of all three flavours (a trial on run 12's database placed
+1,040,469 fillers with them and passed ``check_placement``) and writes the
+routed database before the fill. After the first pass the violations were
+spread over the logic (no 20 um square held more than 90), mostly end-of-line
+keep-outs on M2 and spacing on M3, 350 of them against supply shapes on M3.
+
+5. Gate-Level Trial on the Synthesized Netlist (Run 16)
+=======================================================
+
+``signoff run signoff/cbca.toml --only gatesim`` on the synthesized netlist
+(three jobs) failed every test from the third random start and from all ones,
+each at the first clock edge::
+
+   ERROR 500 ns, cycle 0: disparity word 1e894 beyond the expected words
+
+The register-level bench built by sign-off fails the same way from a random
+start with seed 3. The bench's disparity monitor took a word on any edge at which
+``disp_valid`` and its own ready were high, including the first, before
+reset has acted, when registers and memories hold their starting values. It
+now counts words only once the first reset has held ``disp_valid`` low for
+three edges. With that, all ten tests pass on the synthesized netlist from
+all four starts (966 s at three jobs), and the functional sign-off (lock,
+design, bench, mutants, coverage) passes as before, with the same four control
+survivors. From all ones, the register-level model stops at its first edge
+on the assertion ``colour_port_free`` in ``cbca_row_store``, which is gated
+by the synchronized reset, itself not yet defined at that edge; the
+netlists have no assertions, and the fix waits for the next RTL change.
+
+6. Rebuild with the SRAMs on the Track Grid (Run 17)
+====================================================
+
+Run 17 rebuilds the layout from the synthesized netlist of run 12 (synthesis
+up to date) at eight threads, with the floorplan of commit afc4490: each
+SRAM's y lies on the 2.16 um step where the rows (0.27 um) and the M4 pitch
+(0.048 um) meet, from the core's edge, so that their pins lie on the tracks
+without a move before routing. The stacked right-row macros stand 47.52 um
+apart (0.72 um between neighbours) and the northern pairs at y = 168.48 um.
+The die and core are those of the RTL freeze. The floorplan stage checks the
+pins against the tracks, and the route stage checks them again.
+
+.. table:: Run 17 placement against the placement of run 12
+
+   ===================  ==========  ==========
+   Figure               Run 12      Run 17
+   ===================  ==========  ==========
+   Setup WNS at SS      +2.7 ps     +4.6 ps
+   Setup TNS at SS      0           0
+   Hold WNS at FF       -16.4 ps    -16.3 ps
+   Instances            88,103      88,026
+   Utilization          53.9%       53.9%
+   Placement time       n/a         2,125 s
+   ===================  ==========  ==========
+
+Hold at placement is with ideal clocks. The checks of the test command on
+this placement pass: the early sign-off (lock, placement, constrained,
+exceptions, sdc), the floorplan check with chains and its bad database, the
+Vt mix (8.38% SLVT) and the shift through all 16 chains with its bad netlist.
+
+RUN17_TREE
+
+7. Not Checked
 ==============
 
-Antennas, fill, the GDS, the routed timing and every sign-off check of the
-routed layout. The hand-off view stage has run only on a database after the
-clock tree with estimated parasitics.
+No routed database exists: antennas, fill, the GDS, the routed timing, the
+ECO stage (``flow/eco.tcl``, written and never run) and every sign-off check
+of a routed layout. The hand-off view stage has run only on a database after
+the clock tree with estimated parasitics.

@@ -9,19 +9,21 @@ region for 64 disparities, smooths it along each scanline and emits one
 
 ![Placed floorplan](doc/floorplan.png)
 
-The picture shows run 4 after placement: the two right-row columns face
-the corridor, the monitor stands at (0.40 W, 0.60 H), and the 256 x 128
-pairs hold the four corners.
+The picture shows run 17 after placement (`IMAGE_WIDTH=1600 make flow-image`, 1,600 pixels
+wide): the two right-row columns face the corridor, the monitor stands at
+(0.40 W, 0.60 H), the 256 x 128 pairs hold the four corners, and every SRAM
+stands on the 2.16 um step where rows and M4 tracks meet.
 
 ## Status
 
 The block is not signed off. The RTL is frozen (see below), and the flow is
 written from synthesis through placement, a planned clock tree, global and
 detailed routing to the GDS and the hand-off views, with every macro at full
-size. The first full pass reached global routing with no overflow; its
-detailed route converges slowly (29,276 violations after the first pass,
-8,244 at 80% of the second) and has not finished, so no routed layout or
-sign-off run of one exists yet. `LANES` is 2, the value
+size. Detailed routing of the first full pass reached zero violations in 2 h
+45 min (run 15), but its filler step stopped before the routed database was
+written; the fault is fixed, and the layout is being rebuilt with the SRAMs
+on the track grid (run 17). No routed layout or sign-off run of one exists
+yet. `LANES` is 2, the value
 nearest the planned 50,000 cells after the first synthesis (108,988 cells at
 four lanes, 85,216 at two), so the engine takes one pixel every 32 cycles.
 
