@@ -41,7 +41,7 @@ export SDC_FILE  := $(SDC)
 
 IMAGE_STAGE ?= 4_place
 
-.PHONY: synth floorplan pdn place cts-lower cts grt route eco final gds views flow-image clean-flow
+.PHONY: synth floorplan pdn place cts-lower cts grt hold route eco final gds views flow-image clean-flow
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files ($(DESIGN_JSON) missing or without \"files\")"; exit 1; }
@@ -76,11 +76,16 @@ cts: cts-lower
 
 grt: cts
 	@$(STAGE) 6_1_grt --prev 5_cts --out $(FLOW_DIR)/6_1_grt.odb \
-	  --inputs flow/grt.tcl flow/report.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  --inputs flow/grt.tcl flow/report.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/grt.tcl
 
-route: grt
-	@$(STAGE) 6_2_route --prev 6_1_grt --out $(FLOW_DIR)/6_2_route.odb \
+hold: grt
+	@$(STAGE) 6_1_hold --prev 6_1_grt --out $(FLOW_DIR)/6_1_hold.odb \
+	  --inputs flow/hold.tcl flow/report.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  -- $(OPENROAD) flow/hold.tcl
+
+route: hold
+	@$(STAGE) 6_2_route --prev 6_1_hold --out $(FLOW_DIR)/6_2_route.odb \
 	  --inputs flow/route.tcl flow/routed.tcl $(FLOW_COMMON) $(MONITOR_LEF) \
 	  -- $(OPENROAD_ROUTE) flow/route.tcl
 

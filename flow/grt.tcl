@@ -5,14 +5,12 @@
 
 source flow/common.tcl
 source flow/report.tcl
-source flow/repair.tcl
 
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
 
 set setup_margin_ps   5
-set hold_margin_ps    15
 
 # ------------------------------------------------------------------------------
 # Design, corners and constraints
@@ -64,15 +62,10 @@ proc repair_setup {} {
 reroute repair_drive
 reroute repair_setup
 
-# Hold. Inside incremental routing the repair made no progress in 25
-# minutes, while on the routed estimates alone it met a 15 ps margin in 17
-# minutes, so it runs outside, and global routing runs again for the new
-# buffers' nets.
-repair_hold_free $hold_margin_ps
-detailed_placement
-global_route -guide_file $build_dir/6_1_grt.guide -congestion_iterations 100 \
-  -congestion_report_file $report_dir/6_1_grt_congestion_hold.rpt -verbose
-estimate_parasitics -global_routing
+# Hold is repaired in a stage of its own (flow/hold.tcl). In this session,
+# after the incremental reroutes, the repair printed nothing past its first
+# endpoint in 20 minutes (run 17, and 25 minutes in run 12), while in a fresh
+# session on this stage's database it met a 15 ps margin in 17 minutes.
 
 # ------------------------------------------------------------------------------
 # Checks and reports

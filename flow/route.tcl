@@ -6,9 +6,9 @@
 source flow/common.tcl
 source flow/routed.tcl
 
-read_stage 6_1_grt
+read_stage 6_1_hold
 if {![grt::have_routes]} {
-  error "6_1_grt.odb holds no global routes"
+  error "6_1_hold.odb holds no global routes"
 }
 
 # The floorplan places every SRAM with its pins on the M4 tracks.

@@ -118,9 +118,12 @@ estimated parasitics from the global routes and ran ``repair_timing -hold
 The worst endpoint at the start (a scan link into ``u_vertical_sum``,
 launched 303 ps and captured 404 ps after the clock edge at FF, but 584 and
 566 ps at SS) has 828 ps of setup slack, so buffers there cost no setup.
-The repair that run 12 stopped had run inside incremental routing, which is
-what made it slow. The global routing stage now repairs hold this way and
-routes again for the new nets (``flow/grt.tcl``).
+In the global routing stage's own session, after its incremental reroutes,
+the same repair printed nothing past its first endpoint in 25 minutes (run 12)
+and again in 20 minutes (run 17, with the repair moved to the end of that
+stage). Hold is therefore repaired in a stage of its own on the global
+routing stage's database, which then routes the new nets again
+(``flow/hold.tcl``).
 
 4. Detailed Routing to Zero Violations (Run 15)
 ===============================================

@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------------------
+# hold.tcl
+# Hold repair on global-routing estimates, in a session of its own
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/report.tcl
+source flow/repair.tcl
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+# The routed database's extraction moves hold by a few picoseconds either
+# way, so the repair aims past zero.
+set hold_margin_ps    15
+
+# ------------------------------------------------------------------------------
+# Design, corners and constraints
+# ------------------------------------------------------------------------------
+
+read_corners
+read_stage 6_1_grt
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_dont_use [lsearch -all -inline -not $dont_use SDF*]
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# After the incremental reroutes of the global routing stage, the repair made
+# no progress in its session (runs 12 and 17); here, on the same database and
+# estimates, it met a 15 ps margin in 17 minutes (run 14). Global routing then
+# runs again, whole, for the new buffers' nets.
+repair_hold_free $hold_margin_ps
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/6_1_hold_legality.rpt
+
+set_layers
+global_route -guide_file $build_dir/6_1_hold.guide -congestion_iterations 100 \
+  -congestion_report_file $report_dir/6_1_hold_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------------------
+
+global_connect
+check_macros
+check_supplies
+check_constrained $report_dir/6_1_hold_unconstrained.rpt
+
+write_stage_reports 6_1_hold
+
+write_db $build_dir/6_1_hold.odb
