@@ -62,10 +62,8 @@ proc repair_setup {} {
 reroute repair_drive
 reroute repair_setup
 
-# Hold is repaired in a stage of its own (flow/hold.tcl). In this session,
-# after the incremental reroutes, the repair printed nothing past its first
-# endpoint in 20 minutes (run 17, and 25 minutes in run 12), while in a fresh
-# session on this stage's database it met a 15 ps margin in 17 minutes.
+# Hold is repaired in a stage of its own (flow/hold.tcl), which a run can
+# judge apart from this one.
 
 # ------------------------------------------------------------------------------
 # Checks and reports

@@ -32,10 +32,10 @@ estimate_parasitics -global_routing
 # Repair
 # ------------------------------------------------------------------------------
 
-# After the incremental reroutes of the global routing stage, the repair made
-# no progress in its session (runs 12 and 17); here, on the same database and
-# estimates, it met a 15 ps margin in 17 minutes (run 14). Global routing then
-# runs again, whole, for the new buffers' nets.
+# On the global routing stage's database and estimates the repair met a 15 ps
+# margin in 17 minutes (run 14). Global routing then runs again, whole, for the
+# new buffers' nets; in run 17 that moved the clock arrivals and left hold at
+# FF 37.5 ps short, so only the new nets should be routed again.
 repair_hold_free $hold_margin_ps
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/6_1_hold_legality.rpt

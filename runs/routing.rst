@@ -118,12 +118,10 @@ estimated parasitics from the global routes and ran ``repair_timing -hold
 The worst endpoint at the start (a scan link into ``u_vertical_sum``,
 launched 303 ps and captured 404 ps after the clock edge at FF, but 584 and
 566 ps at SS) has 828 ps of setup slack, so buffers there cost no setup.
-In the global routing stage's own session, after its incremental reroutes,
-the same repair printed nothing past its first endpoint in 25 minutes (run 12)
-and again in 20 minutes (run 17, with the repair moved to the end of that
-stage). Hold is therefore repaired in a stage of its own on the global
-routing stage's database, which then routes the new nets again
-(``flow/hold.tcl``).
+In the global routing stage's own session the same repair printed nothing
+for 25 minutes (run 12) and was stopped. Hold is now repaired in a stage of
+its own on the global routing stage's database (``flow/hold.tcl``, run 17
+below).
 
 4. Detailed Routing to Zero Violations (Run 15)
 ===============================================
@@ -222,7 +220,59 @@ this placement pass: the early sign-off (lock, placement, constrained,
 exceptions, sdc), the floorplan check with chains and its bad database, the
 Vt mix (8.38% SLVT) and the shift through all 16 chains with its bad netlist.
 
-RUN17_TREE
+The clock tree stage met its target of 594 to 597 ps in three rounds with 287
+pads, and its hold repair inserted 3,196 buffers before it stopped with
+RSZ-0064. Global routing found no overflow on any layer (M2 21.5%, M3 27.8%,
+M7 1.2% used) and took 605 s.
+
+.. table:: Run 17 clock tree and global routing
+
+   =====================  ===============  ==============
+   Figure                 Clock tree       Global routing
+   =====================  ===============  ==============
+   Setup WNS at SS        +11.4 ps         +5.1 ps
+   Setup TNS at SS        0                0
+   Hold WNS at SS         -85.8 ps         -81.3 ps
+   Hold WNS at FF         -49.9 ps         -48.2 ps
+   Instances              108,572          108,595
+   Cell area              13,907 um2       13,914 um2
+   Overflow               n/a              0
+   Wire length            n/a              991,497 um
+   Time                   1,706 s          605 s
+   =====================  ===============  ==============
+
+The hold stage (``flow/hold.tcl``: a fresh session on this database at eight
+threads, the repair of run 14, then global routing of every net again) ran
+1,137 s. At eight threads the repair prints no line between its first
+endpoint and its end, which it reached after about 15 minutes with 2,988
+buffers and +15.0 ps, the margin. The figures after the whole global routing
+are worse:
+
+.. table:: Run 17 hold stage
+
+   =====================  ==============  ==========
+   Figure                 Before          After
+   =====================  ==============  ==========
+   Setup WNS at SS        +5.1 ps         -10.0 ps
+   Setup TNS at SS        0               -18.8 ps
+   Hold WNS at SS         -81.3 ps        +5.0 ps
+   Hold WNS at TT         -60.3 ps        -20.2 ps
+   Hold WNS at FF         -48.2 ps        -37.5 ps
+   Instances              108,595         114,688
+   Wire length            991,497 um      1,017,089 um
+   =====================  ==============  ==========
+
+The worst hold path at FF after it is a scan link that already carries four
+hold buffers, into a register clocked 415 ps after the edge against 308 ps
+at its launch: routing every net again, the clock nets with them, moved the
+arrivals that the repair had balanced. The stage should route only the new
+buffers' nets, incrementally. The instance count rose by 3,105 more than the
+2,988 buffers that the repair reports; the cause is not read yet.
+
+The same repair inside the global routing stage had printed nothing for 20
+minutes (run 17) and 25 minutes (run 12) when it was stopped; given the
+silent 15 minutes here, those runs were probably stopped before their end,
+not stalled.
 
 7. Not Checked
 ==============

@@ -19,26 +19,36 @@ synthesized netlist up to run 7 and instances of the layout after it.
 
 .. table:: Decisive runs
 
-   ===  ==================  =====  =======  ======  ======  =======  ========  ===  ===================
-   Run  Stage reached       LANES  Cells    WNS ps  TNS ps  Hold ps  Overflow  DRC  Record
-   ===  ==================  =====  =======  ======  ======  =======  ========  ===  ===================
-   1    synthesis           4      108,988  n/a     n/a     n/a      n/a       n/a  trial_synthesis.rst
-   2    synthesis           2      85,216   n/a     n/a     n/a      n/a       n/a  trial_synthesis.rst
-   3    placement           4      101,470  +7.5    0.0     -17.4    n/a       n/a  placement.rst
-   4    placement           2      78,303   +24.5   0.0     -17.0    n/a       n/a  placement.rst
-   5    testbench, 11 runs  4      RTL      n/a     n/a     n/a      n/a       n/a  early_sof.rst
-   6    four-state reset    2      RTL      n/a     n/a     n/a      n/a       n/a  xprop_markers.rst
-   7    placement, CI       2      77,119   +2.7    0.0     -16.4    n/a       n/a  placement.rst
-   8    clock tree          2      n/a      n/a     n/a     -516.7   n/a       n/a  clock_tree.rst
-   9    clock tree          2      n/a      -81.7   n/a     -123.5   n/a       n/a  clock_tree.rst
-   10   clock tree          2      n/a      n/a     n/a     n/a      n/a       n/a  clock_tree.rst
-   11   clock tree, repair  2      109,588  +11.0   0.0     -92.1    n/a       n/a  clock_tree.rst
-   12   global routing      2      109,311  +5.3    0.0     -66.2    0         n/a  routing.rst
-   13   detailed routing    2      109,311  n/a     n/a     n/a      0         29,276 routing.rst
-   ===  ==================  =====  =======  ======  ======  =======  ========  ===  ===================
+   ===  ==================  =====  =======  ======  ======  =======  ========  ======  ===================
+   Run  Stage reached       LANES  Cells    WNS ps  TNS ps  Hold ps  Overflow  DRC     Record
+   ===  ==================  =====  =======  ======  ======  =======  ========  ======  ===================
+   1    synthesis           4      108,988  n/a     n/a     n/a      n/a       n/a     trial_synthesis.rst
+   2    synthesis           2      85,216   n/a     n/a     n/a      n/a       n/a     trial_synthesis.rst
+   3    placement           4      101,470  +7.5    0.0     -17.4    n/a       n/a     placement.rst
+   4    placement           2      78,303   +24.5   0.0     -17.0    n/a       n/a     placement.rst
+   5    testbench, 11 runs  4      RTL      n/a     n/a     n/a      n/a       n/a     early_sof.rst
+   6    four-state reset    2      RTL      n/a     n/a     n/a      n/a       n/a     xprop_markers.rst
+   7    placement, CI       2      77,119   +2.7    0.0     -16.4    n/a       n/a     placement.rst
+   8    clock tree          2      n/a      n/a     n/a     -516.7   n/a       n/a     clock_tree.rst
+   9    clock tree          2      n/a      -81.7   n/a     -123.5   n/a       n/a     clock_tree.rst
+   10   clock tree          2      n/a      n/a     n/a     n/a      n/a       n/a     clock_tree.rst
+   11   clock tree, repair  2      109,588  +11.0   0.0     -92.1    n/a       n/a     clock_tree.rst
+   12   global routing      2      109,311  +5.3    0.0     -66.2    0         n/a     routing.rst
+   13   detailed routing    2      109,311  n/a     n/a     n/a      0         29,276  routing.rst
+   14   hold repair trial   2      111,708  +2.0    0.0     +15.0    n/a       n/a     routing.rst
+   15   detailed routing    2      109,311  n/a     n/a     n/a      0         0       routing.rst
+   16   gate-level trial    2      77,119   n/a     n/a     n/a      n/a       n/a     routing.rst
+   17   global routing      2      108,595  +5.1    0.0     -48.2    0         n/a     routing.rst
+   ===  ==================  =====  =======  ======  ======  =======  ========  ======  ===================
 
 Run 13 had not finished its second pass, and its DRC figure is the router's
-count after the first. The area at placement was 15,367 um\ :sup:`2` of cells in run 3, 12,279
+count after the first. Run 14 repaired hold on run 12's global-routing
+database in a session of its own, so its figures are routed estimates. Run
+15's DRC figure is the router's count after its last pass; the stage stopped
+at the filler step and wrote no database. Run 16 ran the ten tests on the
+synthesized netlist from four starts. Run 17 rebuilt the layout from the
+floorplan with the SRAMs on the track grid, through global routing; its hold
+figure is before the hold stage. The area at placement was 15,367 um\ :sup:`2` of cells in run 3, 12,279
 um\ :sup:`2` in run 4 and 12,096 um\ :sup:`2` in run 7, at 53.9 to 54.0%
 utilization over the core with the macros. After the clock tree and its hold
 buffers it was 13,966 um\ :sup:`2` in run 12.

@@ -21,9 +21,9 @@ written from synthesis through placement, a planned clock tree, global and
 detailed routing to the GDS and the hand-off views, with every macro at full
 size. Detailed routing of the first full pass reached zero violations in 2 h
 45 min (run 15), but its filler step stopped before the routed database was
-written; the fault is fixed, and the layout is being rebuilt with the SRAMs
-on the track grid (run 17). No routed layout or sign-off run of one exists
-yet. `LANES` is 2, the value
+written; the fault is fixed. The layout was rebuilt with the SRAMs on the
+track grid through global routing and a new hold stage (run 17), and is not
+routed yet, so no routed layout or sign-off run of one exists. `LANES` is 2, the value
 nearest the planned 50,000 cells after the first synthesis (108,988 cells at
 four lanes, 85,216 at two), so the engine takes one pixel every 32 cycles.
 
@@ -32,9 +32,9 @@ figure, with the run that made it (runs/runs.rst lists the runs).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz | +5.3 ps WNS, TNS 0, at global routing with propagated clocks | run 12, 2aa8f92 |
-| Hold at SS and FF | met | -80.6 ps at SS, -66.2 ps at FF, at global routing (not met) | run 12, 2aa8f92 |
-| Cells | about 50,000 (estimate) | 77,119 at synthesis, 109,311 instances after the clock tree and hold buffers | run 12, 2aa8f92 |
+| Core clock, setup at SS with OCV | 1.0 GHz | +5.1 ps WNS, TNS 0, at global routing with propagated clocks; -10.0 ps after the hold stage (not met) | run 17, be7afa6 |
+| Hold at SS and FF | met | -81.3 ps at SS, -48.2 ps at FF at global routing; +5.0 ps at SS, -37.5 ps at FF after the hold stage (not met) | run 17, be7afa6 |
+| Cells | about 50,000 (estimate) | 77,119 at synthesis, 108,595 instances at global routing, 114,688 after the hold stage | run 17, be7afa6 |
 | Pixel rate | 64 / LANES cycles a pixel | 32 cycles at LANES = 2 | bench workload, 9020bf5 |
 | Frame rate | 150 x LANES / 4 frames/s | 80.4 frames/s (160.8 scaled to four lanes) | bench workload, 9020bf5 |
 | Latency | 7 rows + 22 pixel periods | 179,842 of 179,904 cycles | bench workload, 9020bf5 |
@@ -65,18 +65,20 @@ and 98.0% of branches (sign-off coverage check on commit 0deca85).
 
 Each stands in signoff/pending with its figure.
 
-- Hold is not met after the clock tree (-72.8 ps at FF, 3,670 hold buffers),
-  mostly on scan links between clock groups that the pads align at SS but
-  not at FF. Hold repair at global routing made no progress and was left out;
-  an ECO on the routed database is the next step (runs/clock_tree.rst,
-  runs/routing.rst).
-- The SRAMs stand on the row grid, between M4 tracks, and the route stage
-  moves them by up to 24 nm onto the tracks; the floorplan will place them
-  on the 2.16 um grid that meets both.
-- Detailed routing converges slowly and has not finished
-  (run 13). Gate-level simulation,
+- Hold is not met. A stage of its own repairs it on global-routing
+  estimates (+15 ps at every corner at its end), but it then routes every net
+  again, which moves the clock arrivals: -37.5 ps at FF and -10.0 ps of setup
+  at SS after it (run 17). Next: route only the new nets, then a scripted
+  hold ECO on the routed database (`make eco`, written and never run).
+- No routed database exists: the route of run 12's global routing reached
+  zero violations in 2 h 45 min (run 15) but stopped at the filler step
+  before writing it (fixed). Gate-level simulation of the final netlist,
   equivalence, and every layout, timing, power and IR check of the routed
-  design are not run yet.
+  design are not run yet; the synthesized netlist passes gate-level
+  simulation from four starts (run 16).
+- From an all-ones start the register-level model stops at its first edge on
+  the assertion `colour_port_free` in `cbca_row_store`, which a synchronized
+  reset gates before it is defined; the fix waits for the next RTL change.
 - The testbench's ten runs take about 140 s against the sign-off's 40 s
   guideline, because the design simulates at about 40,000 cycles/s.
 - The mutant check passes with 30 of 30 general and 16 of 20 control mutants
@@ -110,7 +112,7 @@ check of the block from signoff/cbca.toml.
 |---|---|
 | `make check` | the test command: model self-tests, cases, testbench, mutants and coverage by `signoff`, the four-state reset check, flow through placement, early sign-off, floorplan, Vt and scan shift checks |
 | `make place` | synthesis, floorplan, power grid and placement into build/cbca |
-| `make gds` | clock tree, global and detailed routing, final database and GDS |
+| `make gds` | clock tree, global routing, hold repair, detailed routing, final database and GDS (`make eco`, a hold ECO on the routed database, is not yet in the chain) |
 | `make views` | hand-off views: LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC |
 | `make signoff` | everything to GDS and the views, then `signoff run signoff/cbca.toml` and the own checks on the final layout |
 
