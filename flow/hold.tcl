@@ -32,17 +32,17 @@ estimate_parasitics -global_routing
 # Repair
 # ------------------------------------------------------------------------------
 
-# On the global routing stage's database and estimates the repair met a 15 ps
-# margin in 17 minutes (run 14). Global routing then runs again, whole, for the
-# new buffers' nets; in run 17 that moved the clock arrivals and left hold at
-# FF 37.5 ps short, so only the new nets should be routed again.
+# The repair works inside incremental global routing, which then routes only
+# the nets that the new buffers touch. Routing every net again moved the clock
+# arrivals and left hold 37.5 ps short at FF (run 17); incrementally the
+# margin held (run 18).
+set_layers
+global_route -start_incremental
 repair_hold_free $hold_margin_ps
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/6_1_hold_legality.rpt
 
-set_layers
-global_route -guide_file $build_dir/6_1_hold.guide -congestion_iterations 100 \
-  -congestion_report_file $report_dir/6_1_hold_congestion.rpt -verbose
+global_route -end_incremental -congestion_report_file $report_dir/6_1_hold_congestion.rpt
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 .. ----------------------------------------------------------------------------
 
 ===========================
-First Full Pass, Runs 12-17
+First Full Pass, Runs 12-18
 ===========================
 
 1. Clock Tree and Global Routing (Run 12)
@@ -274,7 +274,34 @@ minutes (run 17) and 25 minutes (run 12) when it was stopped; given the
 silent 15 minutes here, those runs were probably stopped before their end,
 not stalled.
 
-7. Not Checked
+7. Hold Stage with Incremental Routing (Run 18)
+===============================================
+
+Run 18 repeated the hold stage on run 17's global-routing database, at eight
+threads in a folder of its own, with the repair inside incremental global
+routing, so that only the nets that the new buffers touch are routed again
+(the stage as committed after it; its comments differ from the file that
+ran). The repair was the same (2,988 buffers, +15.0 ps at its end, about 14
+minutes).
+
+.. table:: Run 18 against run 17's hold stage
+
+   =====================  ==============  ==============
+   Figure                 Run 17          Run 18
+   =====================  ==============  ==============
+   Setup WNS at SS        -10.0 ps        +4.2 ps
+   Setup TNS at SS        -18.8 ps        0
+   Hold WNS at SS         +5.0 ps         +15.9 ps
+   Hold WNS at TT         -20.2 ps        +15.7 ps
+   Hold WNS at FF         -37.5 ps        +10.2 ps
+   Instances              114,688         114,688
+   =====================  ==============  ==============
+
+Hold and setup are met on global-routing estimates. The database of run 18
+lies outside the build folder, so the next route starts from the stage run
+again by ``make``.
+
+8. Not Checked
 ==============
 
 No routed database exists: antennas, fill, the GDS, the routed timing, the

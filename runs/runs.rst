@@ -39,6 +39,7 @@ synthesized netlist up to run 7 and instances of the layout after it.
    15   detailed routing    2      109,311  n/a     n/a     n/a      0         0       routing.rst
    16   gate-level trial    2      77,119   n/a     n/a     n/a      n/a       n/a     routing.rst
    17   global routing      2      108,595  +5.1    0.0     -48.2    0         n/a     routing.rst
+   18   hold stage          2      114,688  +4.2    0.0     +10.2    n/a       n/a     routing.rst
    ===  ==================  =====  =======  ======  ======  =======  ========  ======  ===================
 
 Run 13 had not finished its second pass, and its DRC figure is the router's
@@ -48,7 +49,9 @@ database in a session of its own, so its figures are routed estimates. Run
 at the filler step and wrote no database. Run 16 ran the ten tests on the
 synthesized netlist from four starts. Run 17 rebuilt the layout from the
 floorplan with the SRAMs on the track grid, through global routing; its hold
-figure is before the hold stage. The area at placement was 15,367 um\ :sup:`2` of cells in run 3, 12,279
+figure is before the hold stage. Run 18 repaired hold on run 17's global
+routing with incremental routing of the new nets; its figures are
+global-routing estimates. The area at placement was 15,367 um\ :sup:`2` of cells in run 3, 12,279
 um\ :sup:`2` in run 4 and 12,096 um\ :sup:`2` in run 7, at 53.9 to 54.0%
 utilization over the core with the macros. After the clock tree and its hold
 buffers it was 13,966 um\ :sup:`2` in run 12.

@@ -32,9 +32,9 @@ figure, with the run that made it (runs/runs.rst lists the runs).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz | +5.1 ps WNS, TNS 0, at global routing with propagated clocks; -10.0 ps after the hold stage (not met) | run 17, be7afa6 |
-| Hold at SS and FF | met | -81.3 ps at SS, -48.2 ps at FF at global routing; +5.0 ps at SS, -37.5 ps at FF after the hold stage (not met) | run 17, be7afa6 |
-| Cells | about 50,000 (estimate) | 77,119 at synthesis, 108,595 instances at global routing, 114,688 after the hold stage | run 17, be7afa6 |
+| Core clock, setup at SS with OCV | 1.0 GHz | +4.2 ps WNS, TNS 0, after the hold stage on global-routing estimates with propagated clocks | run 18 |
+| Hold at SS and FF | met | +15.9 ps at SS, +10.2 ps at FF after the hold stage, on global-routing estimates; not yet routed | run 18 |
+| Cells | about 50,000 (estimate) | 77,119 at synthesis, 108,595 instances at global routing, 114,688 after the hold stage | runs 17-18 |
 | Pixel rate | 64 / LANES cycles a pixel | 32 cycles at LANES = 2 | bench workload, 9020bf5 |
 | Frame rate | 150 x LANES / 4 frames/s | 80.4 frames/s (160.8 scaled to four lanes) | bench workload, 9020bf5 |
 | Latency | 7 rows + 22 pixel periods | 179,842 of 179,904 cycles | bench workload, 9020bf5 |
@@ -65,11 +65,11 @@ and 98.0% of branches (sign-off coverage check on commit 0deca85).
 
 Each stands in signoff/pending with its figure.
 
-- Hold is not met. A stage of its own repairs it on global-routing
-  estimates (+15 ps at every corner at its end), but it then routes every net
-  again, which moves the clock arrivals: -37.5 ps at FF and -10.0 ps of setup
-  at SS after it (run 17). Next: route only the new nets, then a scripted
-  hold ECO on the routed database (`make eco`, written and never run).
+- Hold is met only on global-routing estimates: the hold stage, with
+  incremental routing of the new nets, leaves +10.2 ps at FF and +4.2 ps of
+  setup at SS (run 18); routing every net again had moved the clock arrivals
+  (-37.5 ps at FF, run 17). A scripted hold ECO on the routed database
+  (`make eco`) is written and has never run.
 - No routed database exists: the route of run 12's global routing reached
   zero violations in 2 h 45 min (run 15) but stopped at the filler step
   before writing it (fixed). Gate-level simulation of the final netlist,
