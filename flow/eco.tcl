@@ -83,6 +83,7 @@ global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_conges
 # Detailed routing and filler
 # ------------------------------------------------------------------------------
 
+file delete -force $report_dir/6_3_eco_drc.rpt
 detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -verbose 1
 fill_core 6_3_eco
 

@@ -19,6 +19,11 @@ check_sram_tracks
 # ------------------------------------------------------------------------------
 
 set_layers
+# Reports of an earlier run are removed, so that none is read in place of this
+# run's.
+foreach old_report [glob -nocomplain $report_dir/6_2_route_drc.rpt*] {
+  file delete $old_report
+}
 # A report after every pass shows where the violations lie while the run
 # goes on.
 detailed_route -output_drc $report_dir/6_2_route_drc.rpt -drc_report_iter_step 1 -verbose 1

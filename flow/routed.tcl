@@ -12,20 +12,22 @@ proc fill_core {stage} {
   check_supplies
 }
 
-# Number of violations in a router's report. A missing report counts as none,
-# as the route stage has always read it; whether the router writes one when it
-# ends clean has not been seen yet. Sign-off's routing check judges the layout.
+# Number of violations in a router's report. The router writes the report
+# at its end, empty when it ends clean (seen in run 15), so a missing report
+# means the count cannot be read, and that stops the stage. The caller removes
+# an earlier report first.
 proc router_violations {path} {
-  set violations 0
-  if {[file exists $path]} {
-    set handle [open $path]
-    foreach line [split [read $handle] "\n"] {
-      if {[string match "violation type:*" $line]} {
-        incr violations
-      }
-    }
-    close $handle
+  if {![file exists $path]} {
+    error "router report $path was not written"
   }
+  set violations 0
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $handle
   return $violations
 }
 

@@ -11,33 +11,13 @@ import re
 import sys
 from pathlib import Path
 
+from check_items import Items
+
 ROOT = Path(__file__).resolve().parent.parent
 
 LIMIT_PCT = 1.0
 COLUMNS = ("Instance", "Terminal", "X location", "Y location", "Voltage")
 SUPPLY = re.compile(r"^Supply voltage\s*:\s*(\S+)\s*V\s*$", re.M)
-
-
-# ------------------------------------------------------------------------------
-# Reporting
-# ------------------------------------------------------------------------------
-
-class Items:
-    def __init__(self):
-        self.total = 0
-        self.failed = 0
-
-    def add(self, passed, name, text):
-        self.total += 1
-        self.failed += 0 if passed else 1
-        print(f"{'PASS' if passed else 'FAIL'} {name:<12} {text}")
-
-    def finish(self):
-        if self.failed or not self.total:
-            print(f"MONITOR_IR FAIL: {self.failed} of {self.total} items")
-            return 1
-        print(f"MONITOR_IR PASS: {self.total} items")
-        return 0
 
 
 # ------------------------------------------------------------------------------
@@ -85,7 +65,7 @@ def main():
     parser.add_argument("--instance", default="u_pvt_monitor")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="drop as a share of the supply, %%")
     options = parser.parse_args()
-    items = Items()
+    items = Items("MONITOR_IR")
     folder = ROOT / options.ir
 
     # Nets

@@ -15,6 +15,8 @@ import tempfile
 from collections import Counter
 from pathlib import Path
 
+from check_items import Items
+
 ROOT = Path(__file__).resolve().parent.parent
 
 SLVT_LIMIT_PCT = 32.0
@@ -44,28 +46,6 @@ foreach key [lsort [array names count]] {
 }
 puts "VT_MIX END"
 """
-
-
-# ------------------------------------------------------------------------------
-# Reporting
-# ------------------------------------------------------------------------------
-
-class Items:
-    def __init__(self):
-        self.total = 0
-        self.failed = 0
-
-    def add(self, passed, name, text):
-        self.total += 1
-        self.failed += 0 if passed else 1
-        print(f"{'PASS' if passed else 'FAIL'} {name:<12} {text}")
-
-    def finish(self):
-        if self.failed or not self.total:
-            print(f"VT_MIX FAIL: {self.failed} of {self.total} items")
-            return 1
-        print(f"VT_MIX PASS: {self.total} items")
-        return 0
 
 
 # ------------------------------------------------------------------------------
@@ -181,7 +161,7 @@ def main():
     parser.add_argument("--limit", type=float, default=SLVT_LIMIT_PCT, help="SLVT share of standard cells, %%")
     parser.add_argument("--timeout", type=float, default=600)
     options = parser.parse_args()
-    items = Items()
+    items = Items("VT_MIX")
     os.chdir(ROOT)
 
     path = Path(options.input) if options.input else None

@@ -13,6 +13,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from check_items import Items
+
 ROOT = Path(__file__).resolve().parent.parent
 
 PHASES = ["both_resets", "rst_n_alone", "presetn_alone"]
@@ -30,28 +32,6 @@ LINE = re.compile(r"^XPROP (\S+) (\S+) samples=(\d+) unknown_in_reset=(\d+) "
                   r"unknown_after=(\d+) first_ns=(-?[\d.]+)$")
 
 
-# ------------------------------------------------------------------------------
-# Reporting
-# ------------------------------------------------------------------------------
-
-class Items:
-    def __init__(self):
-        self.total = 0
-        self.failed = 0
-
-    def add(self, passed, name, text):
-        self.total += 1
-        self.failed += 0 if passed else 1
-        print(f"{'PASS' if passed else 'FAIL'} {name:<32} {text}")
-
-    def finish(self):
-        if self.failed or not self.total:
-            print(f"XPROP FAIL: {self.failed} of {self.total} items")
-            return 1
-        print(f"XPROP PASS: {self.total} items")
-        return 0
-
-
 def first_lines(text, count=6):
     lines = [line for line in text.splitlines() if line.strip() and "sorry:" not in line]
     return " | ".join(lines[:count]) or "no output"
@@ -67,7 +47,7 @@ def main():
     parser.add_argument("--out", default="build/checks/xprop", help="work folder")
     parser.add_argument("--timeout", type=float, default=600, help="seconds for compile and for simulation")
     options = parser.parse_args()
-    items = Items()
+    items = Items("XPROP", width=32)
     os.chdir(ROOT)
 
     # Sources
