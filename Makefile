@@ -170,7 +170,7 @@ SIGNOFF_OUT ?= build/signoff/cbca
 signoff: gds views
 	@failed=""; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for target in floorplan-final vt-mix-final scan-chains xprop monitor-ir report-physical; do \
+	for target in floorplan-final vt-mix-final scan-chains xprop monitor-ir report-physical monitor-report; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -182,7 +182,7 @@ signoff: gds views
 
 FLOORPLAN_STAGE ?= place
 
-.PHONY: floorplan-check floorplan-check-bad xprop vt-mix floorplan-final vt-mix-final monitor-ir report-physical \
+.PHONY: floorplan-check floorplan-check-bad xprop vt-mix floorplan-final vt-mix-final monitor-ir report-physical monitor-report \
   scan-chains scan-chains-placed
 
 floorplan-check: place
@@ -242,8 +242,20 @@ monitor-ir:
 
 report-physical:
 	mkdir -p build/checks
-	set -o pipefail; REPORT_ODB=$(FLOW_DIR)/6_final.odb openroad -exit -no_init scripts/report_physical.tcl \
-	  | tee build/checks/physical.rpt
+	set -o pipefail; REPORT_ODB=$(FLOW_DIR)/6_final.odb REPORT_SPEF=$(FLOW_DIR)/6_final.spef \
+	  openroad -exit -no_init scripts/report_physical.tcl | tee build/checks/physical.rpt
+
+# Slack at the monitor's pins, one session for each mode and corner
+monitor-report:
+	mkdir -p build/checks
+	rm -f build/checks/monitor.rpt
+	set -o pipefail; for sdc in constraints/func.sdc constraints/shift.sdc; do for corner in ss ff; do \
+	  MONITOR_ODB=$(FLOW_DIR)/6_final.odb MONITOR_SPEF=$(FLOW_DIR)/6_final.spef MONITOR_SDC=$$sdc MONITOR_CORNER=$$corner \
+	    openroad -exit -no_init scripts/report_monitor.tcl > build/checks/monitor_$$corner.log 2>&1 \
+	    || { tail -5 build/checks/monitor_$$corner.log; exit 1; }; \
+	  grep -E "^(func|shift) " build/checks/monitor_$$corner.log >> build/checks/monitor.rpt; \
+	done; done
+	cat build/checks/monitor.rpt
 
 # ------------------------------------------------------------------------------
 # Test command

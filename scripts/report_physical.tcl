@@ -235,15 +235,22 @@ if {!$tree} {
 # Read again with the tree counted, since the SDC places its port budgets at
 # the registers' mean clock arrival.
 set ::clock_tree_built 1
+set spef_path [setting REPORT_SPEF ""]
 if {[catch {
   read_sdc $sdc_path
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
+  if {$spef_path ne ""} {
+    read_spef $spef_path
+    set parasitics "parasitics from $spef_path"
+  } else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "parasitics estimated from placement"
+  }
   set_propagated_clock [all_clocks]
 } message]} {
   stop "timing setup: $message"
 }
-line corner "SS, $sdc_path, parasitics estimated from placement"
+line corner "SS, $sdc_path, $parasitics"
 
 # Latency is the late arrival of the rising edge at each register clock pin,
 # OCV derates included. Skew is the spread of that figure.
