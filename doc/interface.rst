@@ -51,7 +51,7 @@ the block's registers, and minimum delays are 0.
    ``test_mode``      in   1      S             0 in operation
    ``scan_en``        in   1      S             0 in operation
    ``scan_in``        in   16     S             chain inputs
-   ``scan_out``       out  16     S             chain outputs, 0 in the RTL
+   ``scan_out``       out  16     S             chain outputs, no meaning in operation
    =================  ===  =====  ====  ======  ===========================================
 
 Budgets are in ns. The scan ports are constrained in the shift mode only.

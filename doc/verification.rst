@@ -231,7 +231,6 @@ The checks below run in every run next to those of the table above.
    ``presetn`` released                 ``pready`` low for 4 ``pclk`` edges
    APB                                  no wait states outside reset; ``pslverr`` as expected on
                                         every access, refused reads return 0
-   ``scan_out``                         0 in operation
    Pairing (clean streams)              the two streams never more than one pixel apart
    Frame order (clean streams)          a ``sof`` pixel is taken only when at most 4 words of the
                                         frames before it have yet to leave, so the back end has

@@ -127,6 +127,20 @@ modes  = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, so the tester drives each reset and holds it while the chains shift"
 
 # ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "APB addresses are word addresses, so bits 1:0 are ignored, and no register has a field in write data bits 13 to 15 or 26 to 31"
+
+[[allow]]
+what   = "constant_output"
+names  = ["prdata[26]", "prdata[28]", "prdata[29]"]
+reason = "read data bits 26, 28 and 29 are 0 in ID and belong to no field of any other register"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
