@@ -40,6 +40,8 @@ synthesized netlist up to run 7 and instances of the layout after it.
    16   gate-level trial    2      77,119   n/a     n/a     n/a      n/a       n/a     routing.rst
    17   global routing      2      108,595  +5.1    0.0     -48.2    0         n/a     routing.rst
    18   hold stage          2      114,688  +4.2    0.0     +10.2    n/a       n/a     routing.rst
+   19   detailed routing    2      114,688  -51.7   -245.8  -22.9    0         0       first_signoff.rst
+   20   sign-off, routed    2      114,688  -51.7   n/a     -22.9    n/a       n/a     first_signoff.rst
    ===  ==================  =====  =======  ======  ======  =======  ========  ======  ===================
 
 Run 13 had not finished its second pass, and its DRC figure is the router's
