@@ -16,14 +16,13 @@ stands on the 2.16 um step where rows and M4 tracks meet.
 
 ## Status
 
-The block is not signed off. The RTL is frozen (see below), and the flow is
-written from synthesis through placement, a planned clock tree, global and
-detailed routing to the GDS and the hand-off views, with every macro at full
-size. Detailed routing of the first full pass reached zero violations in 2 h
-45 min (run 15), but its filler step stopped before the routed database was
-written; the fault is fixed. The layout was rebuilt with the SRAMs on the
-track grid through global routing and a new hold stage (run 17), and is not
-routed yet, so no routed layout or sign-off run of one exists. `LANES` is 2, the value
+The block is not signed off. The RTL is frozen (see below). The layout is
+routed with zero router violations (run 19), and the first sign-off run of
+it (run 20, runs/first_signoff.rst) passes equivalence, DRC, LVS, placement,
+grid and the functional checks, but misses setup by 51.7 ps and hold by 22.9
+ps, clock-pin and gate-enable slew, and the crossing entries; gate-level
+simulation, power and IR of the final netlist failed on a bench check that
+held only in the RTL, now removed. `LANES` is 2, the value
 nearest the planned 50,000 cells after the first synthesis (108,988 cells at
 four lanes, 85,216 at two), so the engine takes one pixel every 32 cycles.
 
@@ -32,8 +31,8 @@ figure, with the run that made it (runs/runs.rst lists the runs).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz | +4.2 ps WNS, TNS 0, after the hold stage on global-routing estimates with propagated clocks | run 18 |
-| Hold at SS and FF | met | +15.9 ps at SS, +10.2 ps at FF after the hold stage, on global-routing estimates; not yet routed | run 18 |
+| Core clock, setup at SS with OCV | 1.0 GHz | -51.7 ps WNS, 23 endpoints, routed and extracted (sign-off timing) | runs 19-20 |
+| Hold at SS and FF | met | -13.1 ps at SS, -22.9 ps at FF, routed (sign-off timing) | run 20 |
 | Cells | about 50,000 (estimate) | 77,119 at synthesis, 108,595 instances at global routing, 114,688 after the hold stage | runs 17-18 |
 | Pixel rate | 64 / LANES cycles a pixel | 32 cycles at LANES = 2 | bench workload, 9020bf5 |
 | Frame rate | 150 x LANES / 4 frames/s | 80.4 frames/s (160.8 scaled to four lanes) | bench workload, 9020bf5 |
