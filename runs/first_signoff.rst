@@ -56,8 +56,8 @@ a setup and hold ECO on the routed database after it.
 =========================================
 
 ``signoff run signoff/cbca.toml -j 10 --record`` ran on run 19's layout at
-commit fd752f7. It had not finished its routing check when the work landed,
-so no figure was recorded in runs/signoff.csv. Results as printed:
+commit fd752f7 in 5,914 s and recorded its 20 main figures in
+runs/signoff.csv. Results as printed:
 
 .. table:: Run 20 checks
 
@@ -91,7 +91,8 @@ so no figure was recorded in runs/signoff.csv. Results as printed:
    slack        open    setup -51.7 ps SS; hold -22.9 ps FF
    electrical   open    slew at two clock gates' SE pins, 0.392 ns against 0.32 ns
    clocks       open    clock-pin slew at TT, 149.4 ps against 60 ps
-   routing      n/a     not finished at landing
+   routing      pass    843,810 um of signal wire
+   goals        pass    pixel rate, frame rate, latency
    ===========  ======  ==============================================================
 
 Checks marked pass failed only on their pending rows, which named them as not
@@ -107,7 +108,7 @@ passes (7 of 8 items, the eighth being its pending row).
 3. Not Checked
 ==============
 
-The routing check, goals and record of run 20; gate-level simulation, power
+Gate-level simulation, power
 and IR after the bench change; the own checks on the final layout (scan
 shift, Vt mix, floorplan, monitor IR, physical and monitor reports). The hand-off
 views were written (clock-to-output at SS 332.0 ps, FF 187.6 ps, each in a
