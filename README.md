@@ -62,29 +62,25 @@ and 98.0% of branches (sign-off coverage check on commit 0deca85).
 
 ## Open items
 
-Each stands in signoff/pending with its figure.
+Each stands in signoff/pending with its figure (run 20, runs/first_signoff.rst).
 
-- Hold is met only on global-routing estimates: the hold stage, with
-  incremental routing of the new nets, leaves +10.2 ps at FF and +4.2 ps of
-  setup at SS (run 18); routing every net again had moved the clock arrivals
-  (-37.5 ps at FF, run 17). A scripted hold ECO on the routed database
-  (`make eco`) is written and has never run.
-- No routed database exists: the route of run 12's global routing reached
-  zero violations in 2 h 45 min (run 15) but stopped at the filler step
-  before writing it (fixed). Gate-level simulation of the final netlist,
-  equivalence, and every layout, timing, power and IR check of the routed
-  design are not run yet; the synthesized netlist passes gate-level
-  simulation from four starts (run 16).
+- Routed timing misses setup by 51.7 ps at SS (23 endpoints, from 139 ps of
+  clock skew between two register groups of `u_row_store`) and hold by 22.9
+  ps at FF (84 endpoints). The hold ECO stage (`make eco`) has never run.
+- Gate-level simulation, power and IR of the final netlist failed on a bench
+  check of `scan_out` that held only in the RTL; it is removed and not yet
+  rerun on the final netlist.
+- The crossing entries match no crossing of the final netlist.
+- Slew at two clock gates' enable pins and at 337 clock pins at TT.
+- The own checks (scan shift, Vt mix, floorplan, monitor IR) have not run on
+  the final layout.
 - From an all-ones start the register-level model stops at its first edge on
   the assertion `colour_port_free` in `cbca_row_store`, which a synchronized
   reset gates before it is defined; the fix waits for the next RTL change.
-- The testbench's ten runs take about 140 s against the sign-off's 40 s
+- The testbench's ten runs take about 150 s against the sign-off's 40 s
   guideline, because the design simulates at about 40,000 cycles/s.
-- The mutant check passes with 30 of 30 general and 16 of 20 control mutants
-  caught (commit 53b7988); the verification plan gives the reason why each of
-  the four control survivors changes nothing at the ports.
-- `make check` takes about 50 minutes, most of it in timing-driven global
-  placement, against the 20-minute aim for CI.
+- `make check` takes about 45 minutes, most of it in synthesis and
+  timing-driven global placement, against the 20-minute aim for CI.
 
 ## Documents
 
