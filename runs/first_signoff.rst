@@ -109,8 +109,10 @@ passes (7 of 8 items, the eighth being its pending row).
 ==============
 
 Gate-level simulation, power
-and IR after the bench change; the own checks on the final layout (scan
-shift, Vt mix, floorplan, monitor IR, physical and monitor reports). The hand-off
+and IR after the bench change; the own checks on the final layout for scan
+shift, monitor IR, and the physical and monitor reports. The Vt mix
+(6.74% SLVT of 103,800 cells) and the floorplan check (10 of 10 items, 16
+chains, signal wires on M2 to M7 only) pass on run 19's final layout. The hand-off
 views were written (clock-to-output at SS 332.0 ps, FF 187.6 ps, each in a
 session of its own) by running ``flow/views.tcl`` directly, since ``make views``
 at another thread count began rebuilding from the floorplan and was stopped;
