@@ -61,7 +61,7 @@ pdn: floorplan
 
 place: pdn
 	@$(STAGE) 4_place --prev 3_pdn --out $(FLOW_DIR)/4_place.odb \
-	  --inputs flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  --inputs flow/place.tcl flow/scan_stitch.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/place.tcl
 
 cts-lower: place
@@ -76,7 +76,7 @@ cts: cts-lower
 
 grt: cts
 	@$(STAGE) 6_1_grt --prev 5_cts --out $(FLOW_DIR)/6_1_grt.odb \
-	  --inputs flow/grt.tcl flow/report.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  --inputs flow/grt.tcl flow/report.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/grt.tcl
 
 hold: grt

@@ -12,9 +12,10 @@ source flow/repair.tcl
 # ------------------------------------------------------------------------------
 
 set pad_buffer        BUFx2_ASAP7_75t_$primary
+set tree_buffer       BUFx12_ASAP7_75t_$primary
 set pad_step_ps       30
 set target_share      0.9
-set setup_margin_ps   10
+set setup_margin_ps   40
 set hold_margin_ps    15
 
 # ------------------------------------------------------------------------------
@@ -89,10 +90,9 @@ proc group_arrivals {} {
 
 # One pad buffer between some pins and the net that feeds them. The database
 # is edited directly because insert_buffer retimes the design at each call.
-proc add_pad {iterms x y name} {
-  global pad_buffer
+proc add_pad {iterms x y name master_name} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $pad_buffer]
+  set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -105,6 +105,29 @@ proc add_pad {iterms x y name} {
   }
   [$inst findITerm A] connect $source
   [$inst findITerm Y] connect $net
+}
+
+# Where a group is padded, as {pins master}. A gate's clock pin takes the pads
+# itself. A leaf whose buffer drives only the group's registers is padded
+# ahead of that buffer, so that the buffer still drives the registers: a
+# small pad driving a whole leaf broke the clock slew limit at TT (run 20).
+# Any other leaf is padded at its registers with the tree's buffer.
+proc pad_point {pins} {
+  global pad_buffer tree_buffer
+  set first [lindex $pins 0]
+  if {[string match ICG* [get_property [get_cells -of_objects $first] ref_name]]} {
+    return [list $pins $pad_buffer]
+  }
+  set net [get_nets -of_objects $first]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $loads] == [llength $pins] && [llength $driver] == 1} {
+    set cell [get_cells -of_objects $driver]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      return [list [get_pins -of_objects $cell -filter "direction==input"] $pad_buffer]
+    }
+  }
+  return [list $pins $tree_buffer]
 }
 
 # Pads each group towards the target, a buffer at a time, with the delay of
@@ -132,6 +155,7 @@ proc pad_groups {round step} {
   set report [open $report_dir/5_cts_pads_$round.rpt w]
   set added 0
   set padded {}
+  set masters {}
   foreach entry $before {
     lassign $entry key pins arrival registers
     set count [expr {max(0, int(($latest - $arrival) / $step))}]
@@ -140,7 +164,9 @@ proc pad_groups {round step} {
       continue
     }
     dict set padded $key [list $arrival $count]
-    set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+    lassign [pad_point $pins] pad_pins master
+    dict incr masters $master $count
+    set iterms [lmap pin $pad_pins {sta::sta_to_db_pin $pin}]
     set x 0
     set y 0
     foreach iterm $iterms {
@@ -149,7 +175,7 @@ proc pad_groups {round step} {
       set y [expr {$y + $py / [llength $iterms]}]
     }
     for {set index 0} {$index < $count} {incr index} {
-      add_pad $iterms $x $y clkpad_${round}_$added
+      add_pad $iterms $x $y clkpad_${round}_$added $master
       incr added
     }
   }
@@ -166,7 +192,7 @@ proc pad_groups {round step} {
     }
   }
   set measured [expr {$pads > 0 ? $gained / $pads : $step}]
-  puts [format "pad round %d: target %.1f ps, %d pads of %.1f ps each" $round $latest $added $measured]
+  puts [format "pad round %d: target %.1f ps, %d pads of %.1f ps each (%s)" $round $latest $added $measured $masters]
   return $measured
 }
 

@@ -5,12 +5,16 @@
 
 source flow/common.tcl
 source flow/report.tcl
+source flow/repair.tcl
 
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
 
-set setup_margin_ps   5
+# Routed delays came out above these estimates: setup -51.7 ps routed against
+# +4.2 ps here (run 19), 70 ps of it on the worst path's long nets. The
+# repair aims past that loss.
+set setup_margin_ps   50
 
 # ------------------------------------------------------------------------------
 # Design, corners and constraints
@@ -50,8 +54,11 @@ proc reroute {step} {
   estimate_parasitics -global_routing
 }
 
+# With the test ports free, so that the clock gates' SE pins, which scan_en
+# drives, are repaired too: held by case analysis, their slew reached 0.392 ns
+# against 0.32 ns once routed (run 20).
 proc repair_drive {} {
-  repair_design
+  with_test_ports_free {repair_design}
 }
 
 proc repair_setup {} {

@@ -11,9 +11,11 @@ source flow/repair.tcl
 # Settings
 # ------------------------------------------------------------------------------
 
-# The routed database's extraction moves hold by a few picoseconds either
-# way, so the repair aims past zero.
-set hold_margin_ps    15
+# The routed database's extraction lost up to 33 ps of hold against these
+# estimates (+10.2 ps here, -22.9 ps routed at FF, run 19), on a few scan
+# links and SRAM write data; the repair aims at 30 ps, and what remains is for
+# a repair on the routed database.
+set hold_margin_ps    30
 
 # ------------------------------------------------------------------------------
 # Design, corners and constraints

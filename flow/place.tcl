@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/repair.tcl
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -72,20 +73,8 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 # repair_design leaves a net held by case analysis alone, and the SDC holds
-# scan_en, which reaches every flop. The test ports are freed for it and held
-# again for timing repair.
-set held {}
-foreach port [get_ports {test_mode scan_en}] {
-  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
-  if {$value ne "X"} {
-    lappend held $port $value
-    unset_case_analysis $port
-  }
-}
-repair_design
-foreach {port value} $held {
-  set_case_analysis $value $port
-}
+# scan_en, which reaches every flop, so it runs with the test ports free.
+with_test_ports_free {repair_design}
 
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_pct
 

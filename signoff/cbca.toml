@@ -79,19 +79,19 @@ load_ff = 5
 [[crossing]]
 scheme = "synchroniser"
 from   = ["*"]
-to     = ["u_cdc.u_sync_cfg_request.meta_q", "u_cdc.u_sync_cfg_ack.meta_q", "u_cdc.u_sync_cfg_mirror.meta_q", "u_cdc.u_sync_reload.meta_q"]
+to     = ["u_cdc.u_sync_cfg_request.meta_q*", "u_cdc.u_sync_cfg_ack.meta_q*", "u_cdc.u_sync_cfg_mirror.meta_q*", "u_cdc.u_sync_reload.meta_q*"]
 reason = "four-phase configuration handshake with its mirror, and the reload request after a core reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["*"]
-to     = ["u_cdc.u_sync_status_request.meta_q", "u_cdc.u_sync_status_ack.meta_q"]
+to     = ["u_cdc.u_sync_status_request.meta_q*", "u_cdc.u_sync_status_ack.meta_q*"]
 reason = "four-phase status handshake, request on clk and acknowledge on pclk"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["*"]
-to     = ["u_cdc.u_sync_enable.meta_q"]
+to     = ["u_cdc.u_sync_enable.meta_q*"]
 reason = "CTRL.ENABLE is a level that the core samples only between frames"
 
 [[crossing]]
@@ -103,20 +103,20 @@ reason = "the committed bank is held from before the request rises until the ack
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.status_hold_*"]
-to     = ["u_cdc.status_*_q"]
+to     = ["u_cdc.status_*_q*"]
 reason = "the status snapshot is held from before the request rises until the acknowledge is seen"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_reset_sync_core.async_q"]
+to     = ["u_reset_sync_core.async_q*"]
 modes  = ["func"]
 reason = "asynchronous assertion, release through two stages on clk"
 
 [[crossing]]
 scheme = "reset"
 from   = ["presetn"]
-to     = ["u_reset_sync_apb.async_q"]
+to     = ["u_reset_sync_apb.async_q*"]
 modes  = ["func"]
 reason = "asynchronous assertion, release through two stages on pclk"
 
