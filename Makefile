@@ -29,9 +29,10 @@ CONSTRAINTS   := $(sort $(SDC) $(wildcard constraints/*.sdc constraints/*.tcl))
 # Tools, at a fixed thread count so that runs repeat exactly
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-# Detailed routing takes most of the flow's time and gets more threads. Each
+# Detailed routing takes most of the flow's time and gets more threads: 14
+# leave one core free and peaked below the machine's 48 GB (run 21). Each
 # count is part of its stages' hashes, so a changed count reruns them.
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 14
 OPENROAD_ROUTE := openroad -exit -no_init -threads $(ROUTE_THREADS)
 STAGE    := $(PYTHON) flow/stage.py --build $(FLOW_DIR) --value FLOW_HOME=$(FLOW_HOME)
 

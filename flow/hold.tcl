@@ -12,10 +12,11 @@ source flow/repair.tcl
 # ------------------------------------------------------------------------------
 
 # The routed database's extraction lost up to 33 ps of hold against these
-# estimates (+10.2 ps here, -22.9 ps routed at FF, run 19), on a few scan
-# links and SRAM write data; the repair aims at 30 ps, and what remains is for
-# a repair on the routed database.
-set hold_margin_ps    30
+# estimates (run 19), but a 30 ps margin took 14,237 buffers in 62 minutes,
+# ended at -14.0 ps at FF after routing them and cost 56 ps of setup on
+# input ports (run 21). The repair aims at 15 ps, and the routed database's
+# misses are for a repair of its own.
+set hold_margin_ps    15
 
 # ------------------------------------------------------------------------------
 # Design, corners and constraints
