@@ -90,15 +90,19 @@ route: hold
 	  --inputs flow/route.tcl flow/routed.tcl $(FLOW_COMMON) $(MONITOR_LEF) \
 	  -- $(OPENROAD_ROUTE) flow/route.tcl
 
-# Hold repair on the routed database. Not yet in the chain: the final stage
-# still reads 6_2_route until the ECO's own result has been judged.
+# Setup and hold repair on the routed database. The final stage reads the
+# database that FINAL_FROM names: 6_2_route, or 6_3_eco once the ECO's own
+# result has been judged.
+FINAL_FROM ?= 6_2_route
+export FINAL_FROM
+
 eco: route
 	@$(STAGE) 6_3_eco --prev 6_2_route --out $(FLOW_DIR)/6_3_eco.odb \
 	  --inputs flow/eco.tcl flow/report.tcl flow/repair.tcl flow/routed.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD_ROUTE) flow/eco.tcl
 
-final: route
-	@$(STAGE) 6_final --prev 6_2_route --out $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v \
+final: $(if $(filter 6_3_eco,$(FINAL_FROM)),eco,route)
+	@$(STAGE) 6_final --prev $(FINAL_FROM) --out $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v \
 	  --inputs flow/finish.tcl flow/report.tcl flow/routed.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/finish.tcl
 

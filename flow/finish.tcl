@@ -8,7 +8,9 @@ source flow/report.tcl
 source flow/routed.tcl
 
 read_corners
-read_stage 6_2_route
+
+# The routed database, or its repair when the ECO stage is in the chain
+read_stage $::env(FINAL_FROM)
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.
