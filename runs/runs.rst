@@ -42,6 +42,8 @@ synthesized netlist up to run 7 and instances of the layout after it.
    18   hold stage          2      114,688  +4.2    0.0     +10.2    n/a       n/a     routing.rst
    19   detailed routing    2      114,688  -51.7   -245.8  -22.9    0         0       first_signoff.rst
    20   sign-off, routed    2      114,688  -51.7   n/a     -22.9    n/a       n/a     first_signoff.rst
+   21   hold stage trial    2      130,175  -6.0    -25.4   -14.0    0         n/a     second_layout.rst
+   22   detailed routing    2      114,409  -11.2   -48.3   -16.7    0         0       second_layout.rst
    ===  ==================  =====  =======  ======  ======  =======  ========  ======  ===================
 
 Run 13 had not finished its second pass, and its DRC figure is the router's
@@ -57,4 +59,7 @@ global-routing estimates. The area at placement was 15,367 um\ :sup:`2` of cells
 um\ :sup:`2` in run 4 and 12,096 um\ :sup:`2` in run 7, at 53.9 to 54.0%
 utilization over the core with the macros. After the clock tree and its hold
 buffers it was 13,966 um\ :sup:`2` in run 12.
-Figures on SRAM paths rest on the typical-only SRAM views and are estimates.
+Run 21 rebuilt the layout from synthesis with the changes of commit 2a4c1f7
+and tried a 30 ps hold margin, which was given up before routing; run 22
+repeated its hold stage at 15 ps and routed it (commit 75aa584). Figures on
+SRAM paths rest on the typical-only SRAM views and are estimates.

@@ -7,42 +7,47 @@ region for 64 disparities, smooths it along each scanline and emits one
 16-bit disparity word per left pixel. The block is flat, on ASAP7 at
 1.0 GHz, with 22 SRAM macros and an embedded black-box PVT monitor.
 
-![Placed floorplan](doc/floorplan.png)
+![Routed layout](doc/layout.png)
 
-The picture shows run 17 after placement (`IMAGE_WIDTH=1600 make flow-image`, 1,600 pixels
-wide): the two right-row columns face the corridor, the monitor stands at
-(0.40 W, 0.60 H), the 256 x 128 pairs hold the four corners, and every SRAM
-stands on the 2.16 um step where rows and M4 tracks meet.
+The picture shows the routed layout of run 22 (`IMAGE_STAGE=6_final
+IMAGE_WIDTH=1000 make flow-image`): the two right-row columns face the
+corridor, the monitor stands at (0.40 W, 0.60 H), the 256 x 128 pairs hold
+the four corners, and every SRAM stands on the 2.16 um step where rows and
+M4 tracks meet.
 
 ## Status
 
-The block is not signed off. The RTL is frozen (see below). The layout is
-routed with zero router violations (run 19), and the first sign-off run of
-it (run 20, runs/first_signoff.rst) passes equivalence, DRC, LVS, placement,
-grid and the functional checks, but misses setup by 51.7 ps and hold by 22.9
-ps, clock-pin and gate-enable slew, and the crossing entries; gate-level
-simulation, power and IR of the final netlist failed on a bench check that
-held only in the RTL, now removed. `LANES` is 2, the value
-nearest the planned 50,000 cells after the first synthesis (108,988 cells at
-four lanes, 85,216 at two), so the engine takes one pixel every 32 cycles.
+The block is not signed off. The RTL is frozen (see below). The layout of
+run 22 (runs/second_layout.rst) is routed with zero router violations. Its
+sign-off checks pass structure, crossings, power, IR, parasitics, corners,
+SDC, constraints and exceptions, and the own checks (scan shift through all
+16 chains, Vt mix, floorplan, IR drop at the monitor) pass on it; it misses
+setup by 13.9 ps at SS (9 endpoints) and hold by 16.7 ps at FF (49
+endpoints), slew at 116 pins and clock-pin slew at TT. The first full
+sign-off run (run 20, runs/first_signoff.rst) covered every check on the
+routed layout of run 19. `LANES` is 2, the value nearest the planned 50,000
+cells after the first synthesis (108,988 cells at four lanes, 85,216 at
+two), so the engine takes one pixel every 32 cycles.
 
 The table gives each target of the specification against the latest measured
 figure, with the run that made it (runs/runs.rst lists the runs).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz | -51.7 ps WNS, 23 endpoints, routed and extracted (sign-off timing) | runs 19-20 |
-| Hold at SS and FF | met | -13.1 ps at SS, -22.9 ps at FF, routed (sign-off timing) | run 20 |
-| Cells | about 50,000 (estimate) | 77,119 at synthesis, 108,595 instances at global routing, 114,688 after the hold stage | runs 17-18 |
+| Core clock, setup at SS with OCV | 1.0 GHz | -13.9 ps WNS, 9 endpoints, routed and extracted (sign-off timing) | run 22, 75aa584 |
+| Hold at SS and FF | met | met at SS, -16.7 ps at FF, 49 endpoints (sign-off timing) | run 22, 75aa584 |
+| Cells | about 50,000 (estimate) | 77,119 at synthesis, 103,521 standard cells routed (114,409 instances before fill and taps) | run 22 |
 | Pixel rate | 64 / LANES cycles a pixel | 32 cycles at LANES = 2 | bench workload, 9020bf5 |
 | Frame rate | 150 x LANES / 4 frames/s | 80.4 frames/s (160.8 scaled to four lanes) | bench workload, 9020bf5 |
 | Latency | 7 rows + 22 pixel periods | 179,842 of 179,904 cycles | bench workload, 9020bf5 |
-| Starting utilization | 52% | 52.0% from the formula, 53.9% placed | run 7, 1e1e04b |
-| Monitor centre | (0.40 W, 0.60 H), N | within 0.03 um, N, fixed | floorplan check, run 7 |
-| Monitor keep-out | 2 um halo, no M1 to M4 | met | floorplan check, run 7 |
-| SLVT share | at most 32% | 8.4% at placement | vt_mix, run 7 |
-| Scan | 16 chains by domain | 15 x 1,008 to 1,009 on clk, 262 on pclk, each shifting through | scan check, run 12 |
-| Static IR drop | 2% per rail, 1% at the monitor | not measured: no sign-off run on a routed layout | |
+| Starting utilization | 52% | 52.0% from the formula, 53.9% placed, 56.6% routed | runs 7 and 22 |
+| Monitor centre | (0.40 W, 0.60 H), N | within 0.03 um, N, fixed | floorplan check, run 22 |
+| Monitor keep-out | 2 um halo, no M1 to M4 | met | floorplan check, run 22 |
+| Monitor pins | setup and hold met in both modes | met; hold at FF 46.9 ps at least (doc/monitor_note.rst) | monitor report, run 22 |
+| SLVT share | at most 32% | 6.84% routed | vt_mix, run 22 |
+| Scan | 16 chains by domain | 15 x 1,008 to 1,009 on clk, 262 on pclk, each shifting through the final netlist | scan check, run 22 |
+| Static IR drop | 2% per rail, 1% at the monitor | VDD 1.14%, VSS 0.90%; 0.17% and 0.09% at the monitor (estimates: macro power as configured) | sign-off ir and monitor_ir, run 22 |
+| Power | none stated | 117.8 mW at TT on the workload (estimate) | sign-off power, run 22 |
 | Sign-off | SIGNOFF PASS | not signed off | |
 
 ## RTL freeze
@@ -62,25 +67,34 @@ and 98.0% of branches (sign-off coverage check on commit 0deca85).
 
 ## Open items
 
-Each stands in signoff/pending with its figure (run 20, runs/first_signoff.rst).
+Each sign-off miss stands in signoff/pending with its figure (run 22,
+runs/second_layout.rst).
 
-- Routed timing misses setup by 51.7 ps at SS (23 endpoints, from 139 ps of
-  clock skew between two register groups of `u_row_store`) and hold by 22.9
-  ps at FF (84 endpoints). The hold ECO stage (`make eco`) has never run.
-- Gate-level simulation, power and IR of the final netlist failed on a bench
-  check of `scan_out` that held only in the RTL; it is removed and not yet
-  rerun on the final netlist.
-- The crossing entries match no crossing of the final netlist.
-- Slew at two clock gates' enable pins and at 337 clock pins at TT.
-- The own checks (scan shift, Vt mix, floorplan, monitor IR) have not run on
-  the final layout.
+- Routed timing misses setup by 13.9 ps at SS (pixel inputs into
+  `u_input`'s `hold_terms_q`, whose clock comes 70 ps before the mean arrival
+  that the port budgets count from, and a high-fanout select in
+  `u_row_store`) and hold by 16.7 ps at FF (write data of one right-row SRAM,
+  an estimate on its typical view, and scan links). The ECO stage
+  (`make eco`, setup and hold on the routed database) repaired both on
+  extracted figures (+10.1 ps setup, +10.0 ps hold), but its detailed route
+  ran out of memory in its first attempt; see runs/second_layout.rst for the
+  state of the next.
+- Slew over 0.32 ns at 116 pins once extracted, under the limit on
+  global-routing estimates: the repair there needs a slew margin.
+- Clock-pin slew at TT up to 122.7 ps against 60 ps, now on mid-level nets of
+  the clock gates' own trees.
+- Clock pads are measured before the pads are legal; the legalization moved
+  the clock of `u_row_store`'s gated registers 34 ps earlier (run 21).
+- Gate-level simulation passed on run 21's placed netlist but was not run on
+  run 22's final netlist; equivalence, the RTL comparison and the deck checks
+  were not rerun on run 22.
 - From an all-ones start the register-level model stops at its first edge on
   the assertion `colour_port_free` in `cbca_row_store`, which a synchronized
   reset gates before it is defined; the fix waits for the next RTL change.
 - The testbench's ten runs take about 150 s against the sign-off's 40 s
   guideline, because the design simulates at about 40,000 cycles/s.
-- `make check` takes about 45 minutes, most of it in synthesis and
-  timing-driven global placement, against the 20-minute aim for CI.
+- `make check` took 57 minutes in the last CI run against the 20-minute aim,
+  most of it in synthesis, placement and the mutants.
 
 ## Documents
 
@@ -91,6 +105,7 @@ Each stands in signoff/pending with its figure (run 20, runs/first_signoff.rst).
 | doc/design_review.rst | review findings and the tests that cover them |
 | doc/verification.rst | testbench runs and what they cover |
 | doc/model.rst | reference model and case format |
+| doc/monitor_note.rst | IR drop and interface slack at the PVT monitor, for integration |
 | runs/ | table of runs and a record of each decisive run |
 
 ## Tools
@@ -107,13 +122,14 @@ check of the block from signoff/cbca.toml.
 |---|---|
 | `make check` | the test command: model self-tests, cases, testbench, mutants and coverage by `signoff`, the four-state reset check, flow through placement, early sign-off, floorplan, Vt and scan shift checks |
 | `make place` | synthesis, floorplan, power grid and placement into build/cbca |
-| `make gds` | clock tree, global routing, hold repair, detailed routing, final database and GDS (`make eco`, a hold ECO on the routed database, is not yet in the chain) |
+| `make gds` | clock tree, global routing, hold repair, detailed routing, final database and GDS (`make eco` repairs setup and hold on the routed database; the final stage reads it with `FINAL_FROM=6_3_eco`) |
+| `make monitor-report`, `make monitor-ir` | slack at the monitor's pins, and its IR drop from a sign-off run's IR folder |
 | `make views` | hand-off views: LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC |
 | `make signoff` | everything to GDS and the views, then `signoff run signoff/cbca.toml` and the own checks on the final layout |
 
 Each flow stage runs again only when the content of its inputs changes.
 `THREADS` (default 4) sets the threads of every OpenROAD stage but detailed
-routing, which takes `ROUTE_THREADS` (default 12); both are part of the
+routing, which takes `ROUTE_THREADS` (default 14); both are part of the
 stages' hashes, so runs repeat exactly at fixed counts. The runs recorded
 here used `THREADS=8`. CI runs `.ci/run`, which installs the Python packages
 and calls `make check`. `make signoff` takes hours and runs outside CI.
