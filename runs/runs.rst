@@ -44,6 +44,7 @@ synthesized netlist up to run 7 and instances of the layout after it.
    20   sign-off, routed    2      114,688  -51.7   n/a     -22.9    n/a       n/a     first_signoff.rst
    21   hold stage trial    2      130,175  -6.0    -25.4   -14.0    0         n/a     second_layout.rst
    22   detailed routing    2      114,409  -11.2   -48.3   -16.7    0         0       second_layout.rst
+   23   ECO, not routed     2      n/a      +10.1   0.0     +10.0    n/a       n/a     second_layout.rst
    ===  ==================  =====  =======  ======  ======  =======  ========  ======  ===================
 
 Run 13 had not finished its second pass, and its DRC figure is the router's
@@ -61,5 +62,7 @@ utilization over the core with the macros. After the clock tree and its hold
 buffers it was 13,966 um\ :sup:`2` in run 12.
 Run 21 rebuilt the layout from synthesis with the changes of commit 2a4c1f7
 and tried a 30 ps hold margin, which was given up before routing; run 22
-repeated its hold stage at 15 ps and routed it (commit 75aa584). Figures on
+repeated its hold stage at 15 ps and routed it (commit 75aa584). Run 23's
+figures are the ECO's own, on extracted parasitics before its cells were
+routed; its detailed route did not finish. Figures on
 SRAM paths rest on the typical-only SRAM views and are estimates.

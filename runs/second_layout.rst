@@ -214,3 +214,38 @@ column gate 7 and the 78 loads of ``net12335`` were under 0.32 ns there and
 are over it extracted, so global routing's repair needs a slew margin. The
 clock-pin slew now lies on mid-level nets of the gates' own trees (13 loads
 on ``clknet_2_1_0_u_input.g_stream[1].hold_clk``), not on pads.
+
+6. ECO on the Routed Database (Run 23)
+======================================
+
+``make eco`` (commit 75aa584) read run 22's routed database, extracted it and
+repaired setup and then hold with the extracted parasitics, inside
+incremental global routing:
+
+.. table:: Run 23 repairs, extracted figures
+
+   ==================  ==========  ==========
+   Figure              Before      After
+   ==================  ==========  ==========
+   Setup WNS at SS     -11.2 ps    +10.1 ps
+   Hold WNS            -16.7 ps    +10.0 ps
+   ==================  ==========  ==========
+
+Setup took 12 resizes and 2 pin swaps; hold found 540 endpoints inside its
+10 ps margin and added 531 BUFx2 (the repair's own summary counts 40). The
+stage counted 10 resized and 535 rewired cells and tore the wires of all
+2,127 nets on the changed cells, clock and scan-enable nets included.
+
+Its detailed route did not finish. The first attempt, beside a sign-off
+timing run, was stopped by the kernel at 43 GB in the router's first pass
+(10% done, no violation yet). A second, at six threads and outside ``make``,
+was stopped by hand in the same pass to try a variant that tears only the
+nets of the pins that changed. The variant's first start stopped on an error
+of the script (a variable lost in the edit); its second tore 0 nets, which
+shows that it did not find them, reached 1.36 million violations at 30% of
+the first pass with 45 GB in use and was stopped. The variant was dropped
+and the committed script is the first one. The routed database of run 22
+therefore stays the final one (``FINAL_FROM`` at its default,
+``6_2_route``). The router's first pass on the whole design used 36 GB at
+fourteen threads in run 22, so the next attempt runs the ECO's router at
+fewer threads, alone.

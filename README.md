@@ -76,9 +76,9 @@ runs/second_layout.rst).
   `u_row_store`) and hold by 16.7 ps at FF (write data of one right-row SRAM,
   an estimate on its typical view, and scan links). The ECO stage
   (`make eco`, setup and hold on the routed database) repaired both on
-  extracted figures (+10.1 ps setup, +10.0 ps hold), but its detailed route
-  ran out of memory in its first attempt; see runs/second_layout.rst for the
-  state of the next.
+  extracted figures (+10.1 ps setup, +10.0 ps hold, run 23), but its
+  detailed route did not finish: it ran out of memory in the router's first
+  pass. The final layout is run 22's.
 - Slew over 0.32 ns at 116 pins once extracted, under the limit on
   global-routing estimates: the repair there needs a slew margin.
 - Clock-pin slew at TT up to 122.7 ps against 60 ps, now on mid-level nets of
