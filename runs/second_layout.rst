@@ -162,7 +162,7 @@ the final SPEF):
 5. Checks of the Routed Layout (Run 22)
 =======================================
 
-The sign-off command ran on run 22's layout in three parts, each with
+The sign-off command ran on run 22's layout in five parts, each with
 ``--only`` and a folder of its own, at commit 75aa584 with the crossing
 entries and pending rows of this session:
 
@@ -175,6 +175,19 @@ entries and pending rows of this session:
    crossings    pass    10 of 10 items, every synchronizer, qualified and reset entry
    power        pass    117.8 mW at TT on the workload run, 92.8 mW of it in macros
    ir           pass    VDD 1.14% (7.97 mV), VSS 0.90% (6.32 mV), ideal sources
+   gatesim      pass    20 of 20: ten tests from four starts on each netlist
+   size         pass
+   equiv        pass    compared with ``scan_en`` and ``test_mode`` at 0
+   rtl          pass    7 of 7 items, 1,214 s
+   placement    pass
+   macros       pass
+   grid         pass
+   lvs          pass
+   drc          pass
+   routing      pass    843,660 um of signal wire
+   antenna      n/a     the kit has no antenna rules
+   goals        error   not judged: its figures come from the bench, which that run
+                        left out (run 20 passed it on the same RTL)
    parasitics   pass
    corners      pass
    constrained  pass
@@ -186,12 +199,16 @@ entries and pending rows of this session:
    ===========  ======  ==============================================================
 
 The power and drop rest on the macro power that the configuration states
-and are estimates. Before routing, the same command's ``gatesim`` passed all
-ten tests from every start on the synthesized netlist and on run 21's placed
-netlist, which holds the chains; it was not run on the final netlist of run
-22. The checks of the function group, ``equiv``, ``rtl``, ``size`` and the
-layout and deck checks (placement, macros, grid, routing, antenna, drc, lvs)
-were not run on run 22's layout; run 20 passed them on run 19's.
+and are estimates. The function group (lock, design, bench, coverage,
+mutants), which judges the RTL and bench and not the layout, was not run on
+this layout; CI runs it on every landing. Structure and crossings come from
+the printed results of a run that was stopped after them, to free memory
+for the ECO (section 6); the timing checks were run again in a run of their
+own.
+
+The checks that run 22's layout missed out of run 20's list are the
+function group alone, so every layout, logic and timing check has now run on
+it; ``goals`` needs a whole run with the bench.
 
 The own checks on run 22's final layout:
 
