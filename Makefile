@@ -34,6 +34,11 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # count is part of its stages' hashes, so a changed count reruns them.
 ROUTE_THREADS ?= 14
 OPENROAD_ROUTE := openroad -exit -no_init -threads $(ROUTE_THREADS)
+
+# The ECO holds three corners' timing beside the router: at 14 threads, next
+# to a sign-off run, it ran out of memory (43 GB, run 23). It runs alone at 8.
+ECO_THREADS ?= 8
+OPENROAD_ECO := openroad -exit -no_init -threads $(ECO_THREADS)
 STAGE    := $(PYTHON) flow/stage.py --build $(FLOW_DIR) --value FLOW_HOME=$(FLOW_HOME)
 
 export BUILD_DIR := $(FLOW_DIR)
@@ -99,7 +104,7 @@ export FINAL_FROM
 eco: route
 	@$(STAGE) 6_3_eco --prev 6_2_route --out $(FLOW_DIR)/6_3_eco.odb \
 	  --inputs flow/eco.tcl flow/report.tcl flow/repair.tcl flow/routed.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
-	  -- $(OPENROAD_ROUTE) flow/eco.tcl
+	  -- $(OPENROAD_ECO) flow/eco.tcl
 
 final: $(if $(filter 6_3_eco,$(FINAL_FROM)),eco,route)
 	@$(STAGE) 6_final --prev $(FINAL_FROM) --out $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v \

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # cts.tcl
-# Clock tree pads, port budgets and hold repair
+# Long leaves split, clock tree pads, port budgets and hold repair
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -17,16 +17,13 @@ set pad_step_ps       30
 set target_share      0.9
 set setup_margin_ps   40
 set hold_margin_ps    15
+set max_leaf_span_um  70
 
 # ------------------------------------------------------------------------------
 # Design, corners and constraints
 # ------------------------------------------------------------------------------
 
-read_corners
-read_stage 5_1_cts_lower
-source $platform_dir/setRC.tcl
-read_constraints $::env(SDC_FILE)
-set_dont_use [lsearch -all -inline -not $dont_use SDF*]
+load_stage 5_1_cts_lower
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
@@ -88,7 +85,20 @@ proc group_arrivals {} {
   return $arrivals
 }
 
-# One pad buffer between some pins and the net that feeds them. The database
+# Mean location of the cells of some pins, as {x y}
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] px py
+    set x [expr {$x + $px / [llength $iterms]}]
+    set y [expr {$y + $py / [llength $iterms]}]
+  }
+  return [list $x $y]
+}
+
+# One buffer between some pins and the net that feeds them, for a pad or a
+# split leaf. The database
 # is edited directly because insert_buffer retimes the design at each call.
 proc add_pad {iterms x y name master_name} {
   set block [ord::get_db_block]
@@ -167,19 +177,17 @@ proc pad_groups {round step} {
     lassign [pad_point $pins] pad_pins master
     dict incr masters $master $count
     set iterms [lmap pin $pad_pins {sta::sta_to_db_pin $pin}]
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [[$iterm getInst] getLocation] px py
-      set x [expr {$x + $px / [llength $iterms]}]
-      set y [expr {$y + $py / [llength $iterms]}]
-    }
+    lassign [centre_of $iterms] x y
     for {set index 0} {$index < $count} {incr index} {
       add_pad $iterms $x $y clkpad_${round}_$added $master
       incr added
     }
   }
   close $report
+  # The pads are measured where legalization puts them: measured at the
+  # registers' centre, u_row_store's gated group came out 34 ps early once
+  # legal (run 22).
+  detailed_placement
   estimate_parasitics -placement
   set gained 0.0
   set pads 0
@@ -197,10 +205,73 @@ proc pad_groups {round step} {
 }
 
 # ------------------------------------------------------------------------------
+# Long leaves
+# ------------------------------------------------------------------------------
+
+# The builder gives a clock gate's registers leaves that span up to 190 um,
+# since a gate's registers lie wherever their logic is. Routed, a buffer
+# driving such a leaf gave clock-pin slews up to 122.7 ps at TT against
+# 60 ps (run 22); every leaf over the limit spanned more than 75 um. Each
+# leaf that spans more than max_span_um is split: its registers, sorted along
+# the longer side, go in equal runs under buffers of their own at the runs'
+# centres, and the old leaf drives those buffers. The pads that follow
+# balance the level this adds.
+proc split_long_leaves {max_span_um} {
+  global tree_buffer report_dir
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open $report_dir/5_cts_split.rpt w]
+  set added 0
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set name [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $name
+      } elseif {![regexp {^(BUF|ICG|fakeram|pvt_monitor)} $name]} {
+        lappend registers $iterm
+      }
+    }
+    if {![string match BUF* $driver] || [llength $registers] == 0} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {double([$box dx] + [$box dy]) / $dbu}]
+    if {$span <= $max_span_um} {
+      continue
+    }
+    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+    set keyed [lmap iterm $registers {
+      list [lindex [[$iterm getInst] getLocation] $axis] $iterm
+    }]
+    set keyed [lsort -integer -index 0 $keyed]
+    set runs [expr {min([llength $keyed], int(ceil($span / $max_span_um)))}]
+    set size [expr {int(ceil(double([llength $keyed]) / $runs))}]
+    puts $report [format "%-70s %7.1f um %3d registers %2d buffers" [$net getName] $span [llength $keyed] $runs]
+    incr split
+    for {set first 0} {$first < [llength $keyed]} {incr first $size} {
+      set iterms [lmap entry [lrange $keyed $first [expr {$first + $size - 1}]] {lindex $entry 1}]
+      lassign [centre_of $iterms] x y
+      add_pad $iterms $x $y clksplit_$added $tree_buffer
+      incr added
+    }
+  }
+  close $report
+  puts "long leaves: $split split with $added buffers"
+}
+
+# ------------------------------------------------------------------------------
 # Pads
 # ------------------------------------------------------------------------------
 
 set_propagated_clock [all_clocks]
+split_long_leaves $max_leaf_span_um
+detailed_placement
 estimate_parasitics -placement
 
 # Each group is padded from its leaf of the tree, so that its registers

@@ -16,17 +16,15 @@ source flow/repair.tcl
 # repair aims past that loss.
 set setup_margin_ps   50
 
+# Percent of the slew and capacitance limits that repair_design keeps free
+set slew_margin_pct   25
+set cap_margin_pct    20
+
 # ------------------------------------------------------------------------------
 # Design, corners and constraints
 # ------------------------------------------------------------------------------
 
-read_corners
-read_stage 5_cts
-source $platform_dir/setRC.tcl
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_dont_use [lsearch -all -inline -not $dont_use SDF*]
+load_stage 5_cts 1
 
 # ------------------------------------------------------------------------------
 # Global routing
@@ -57,8 +55,13 @@ proc reroute {step} {
 # With the test ports free, so that the clock gates' SE pins, which scan_en
 # drives, are repaired too: held by case analysis, their slew reached 0.392 ns
 # against 0.32 ns once routed (run 20).
+#
+# The margins leave room for routing: the SE pin of a cloned gate and the 78
+# loads of one buffered net were under the 0.32 ns limit here but reached
+# 0.424 and 0.384 ns once extracted (run 22).
 proc repair_drive {} {
-  with_test_ports_free {repair_design}
+  global slew_margin_pct cap_margin_pct
+  with_test_ports_free [list repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct]
 }
 
 proc repair_setup {} {

@@ -22,13 +22,7 @@ set hold_margin_ps    15
 # Design, corners and constraints
 # ------------------------------------------------------------------------------
 
-read_corners
-read_stage 6_1_grt
-source $platform_dir/setRC.tcl
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_dont_use [lsearch -all -inline -not $dont_use SDF*]
+load_stage 6_1_grt 1
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------------------

@@ -18,13 +18,7 @@ set repair_tns_pct    100
 # Design, corners and constraints
 # ------------------------------------------------------------------------------
 
-read_corners
-read_stage 3_pdn
-source $platform_dir/setRC.tcl
-read_constraints $::env(SDC_FILE)
-
-# Scan flops stay free to resize once swapped in.
-set_dont_use [lsearch -all -inline -not $dont_use SDF*]
+load_stage 3_pdn
 
 # Entry checks
 check_macros

@@ -1,8 +1,25 @@
 # ------------------------------------------------------------------------------
 # repair.tcl
-# Repair steps shared by the placement, clock tree, global routing and ECO
-# stages
+# Loading and repair steps shared by the placement, clock tree, global routing,
+# hold and ECO stages
 # ------------------------------------------------------------------------------
+
+# Reads a stage's database with every corner's libraries and the SDC. Once the
+# tree is built, clocks are propagated and the SDC counts the port budgets
+# from the registers' mean arrival. Scan flops stay free to resize once
+# swapped in.
+proc load_stage {name {tree_built 0}} {
+  global platform_dir dont_use
+  read_corners
+  read_stage $name
+  source $platform_dir/setRC.tcl
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+  }
+  read_constraints $::env(SDC_FILE)
+  set_dont_use [lsearch -all -inline -not $dont_use SDF*]
+}
 
 # Runs a script with the test ports free of case analysis and holds them
 # again after. repair_design leaves a net held by case analysis alone, and
