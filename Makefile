@@ -174,12 +174,16 @@ early: place
 	$(SIGNOFF) --early $(FLOW_DIR)/4_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # The whole sign-off of the routed layout and the own checks. Every step runs
-# whatever failed before it, and the target fails at the end if any did.
+# whatever failed before it, and the target fails at the end if any did. The
+# command ends with status 0 on an OPEN verdict, so the verdict line is read:
+# only SIGNOFF PASS passes.
 SIGNOFF_OUT ?= build/signoff/cbca
 
 signoff: gds views
 	@failed=""; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	set -o pipefail; mkdir -p $(dir $(SIGNOFF_OUT)); \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT).log || failed="$$failed signoff"; \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).log || failed="$$failed signoff-verdict"; \
 	for target in floorplan-final vt-mix-final scan-chains xprop monitor-ir report-physical monitor-report; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

@@ -3,9 +3,9 @@
 .. Record of the second routed layout and its sign-off checks
 .. ----------------------------------------------------------------------------
 
-===================================
-Second Routed Layout, Runs 21 to 23
-===================================
+==========================================
+Second Routed Layout, Runs 21 to 23 and 25
+==========================================
 
 1. Changes from Run 19
 ======================
@@ -266,3 +266,71 @@ therefore stays the final one (``FINAL_FROM`` at its default,
 ``6_2_route``). The router's first pass on the whole design used 36 GB at
 fourteen threads in run 22, so the next attempt runs the ECO's router at
 fewer threads, alone.
+
+7. Whole Sign-off Run on the Routed Layout (Run 25)
+===================================================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` ran the
+sign-off command in one pass, both modes, every corner and every group, on
+run 22's final layout (configuration of commit b944bde, layout of commit
+75aa584), and then the own checks. Verdict: SIGNOFF OPEN, with 25 checks
+passed, 3 open and 6 not applicable.
+
+.. table:: Run 25 sign-off checks
+
+   ===========  ======  ==============================================================
+   Check        Result  Figure or reason
+   ===========  ======  ==============================================================
+   lock         pass
+   size         pass
+   structure    pass
+   design       pass
+   equiv        pass
+   coverage     pass
+   bench        pass    ten runs in 143 s
+   lvs          pass
+   crossings    pass
+   placement    pass
+   grid         pass
+   gatesim      pass
+   power        pass    117.8 mW at TT on the workload run (estimate)
+   drc          pass
+   parasitics   pass
+   corners      pass
+   mutants      pass    4 surviving mutants, the ones that doc/verification.rst lists
+   rtl          pass    3,736 s
+   constrained  pass
+   exceptions   pass
+   sdc          pass    4,315 s, the longest check of the run
+   ir           pass
+   routing      pass
+   macros       pass
+   goals        pass
+   slack        open    setup -13.9 ps at SS, ``right_data[12]`` to
+                        ``u_input.g_stream[1].hold_terms_q[42]``; hold -16.7 ps at FF
+   clocks       open    clock-pin slew at TT up to 122.7 ps against 60 ps at 168 of
+                        15,393 register clock pins (SRAM clock pins up to 153 ps)
+   electrical   open    slew over 0.32 ns at 116 pins, as in section 5
+   frozen       n/a     the configuration names no frozen start database
+   antenna      n/a     the kit has no antenna rules
+   rebuilt      n/a     the configuration names no committed view to rebuild
+   levels       n/a     the block is flat, with no hardened block of its own
+   faults       n/a     the configuration plants no fault
+   record       n/a     ``--record`` wrote the run's 21 figures to runs/signoff.csv
+                        in place of comparing them
+   ===========  ======  ==============================================================
+
+The own checks that ``make signoff`` runs after the command all passed:
+floorplan, Vt mix, scan shift through all 16 chains, the four-state reset
+check, IR drop at the monitor, the physical report (clock latency 485.2 to
+594.3 ps, mean 544.7 ps, skew 109.0 ps) and the monitor report (hold at FF
+46.9 ps at least). The target ended with status 0 although the verdict was
+OPEN, since the command itself ends with 0 on OPEN; the target now reads the
+verdict line and fails unless it is SIGNOFF PASS.
+
+Every register clock pin over the TT slew limit sits on a leaf net whose
+pins span more than 75 um (half-perimeter of their bounding box), all of them
+in gated trees: ``item_clk`` of the cost slices, ``hold_clk`` of
+``u_input`` and ``capture_clk`` of the colour stage. The tree builder's
+clustering leaves those leaves long, which sets the change of run 24: such
+leaves are split under buffers of their own.
