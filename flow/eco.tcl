@@ -62,29 +62,47 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -skip_gate_cloning
 repair_hold_free $hold_margin_ps
 
-# Cells that are new, of another master, or on other nets
+# Cells that are new, of another master, or on other nets. A new cell's nets
+# and a resized cell's nets are drawn again; on a cell that only changed nets
+# (a load that a hold buffer now drives), only the nets of the pins that
+# changed are, so that its clock and scan-enable nets keep their wires.
 set after [cell_states]
-set changed {}
 set locked {}
+set torn [dict create]
 set added 0
 set resized 0
 set rewired 0
+proc tear_later {name} {
+  upvar 1 torn torn
+  if {$name ne ""} {
+    dict set torn $name 1
+  }
+}
 dict for {name state} $after {
   set inst [$block findInst $name]
+  lassign $state new_master new_pins
   if {![dict exists $before $name]} {
     incr added
-    lappend changed $inst
+    foreach net $new_pins { tear_later $net }
     continue
   }
   lassign [dict get $before $name] old_master old_pins
-  lassign $state new_master new_pins
   if {$old_master ne $new_master} {
     incr resized
-    lappend changed $inst
-  } elseif {$old_pins ne $new_pins} {
+    foreach net $old_pins { tear_later $net }
+    foreach net $new_pins { tear_later $net }
+    continue
+  }
+  if {$old_pins ne $new_pins} {
     incr rewired
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    foreach old $old_pins new $new_pins {
+      if {$old ne $new} {
+        tear_later $old
+        tear_later $new
+      }
+    }
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -93,47 +111,103 @@ set removed [expr {[dict size $before] + $added - [dict size $after]}]
 if {$removed != 0} {
   error "eco: $removed cells were removed, which the repairs must not do"
 }
+if {($added + $resized + $rewired) > 0 && [dict size $torn] == 0} {
+  error "eco: cells changed but no net was found to route again"
+}
 
-# Only the changed cells move while they are legalised; the rest are placed
-# again after.
+# Only the new and resized cells move while they are legalised; the rest are
+# placed again after.
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 puts "eco: $added cells added, $resized resized, $rewired rewired"
 
-# Every net on a changed cell lost or gained pins or moved with it: its wires
-# go, so that the router draws it again.
-set torn [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $torn [$net getName]]} {
-      continue
-    }
-    dict set torn [$net getName] 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+# The wires of the nets found above go, so that the router draws them again.
+set rerouted 0
+dict for {name _} $torn {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  incr rerouted
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $torn] nets rerouted"
+puts "eco: $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Detailed routing and filler
 # ------------------------------------------------------------------------------
 
-file delete -force $report_dir/6_3_eco_drc.rpt
-detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -verbose 1
+# The router draws every net that has guides, over the wires that stand (run
+# 24: 961,129 guides read and two million violations at 60% of the first
+# pass). A net that keeps its wires loses its guides, so that only the torn
+# nets are drawn.
+proc keep_wires_without_guides {} {
+  upvar 1 torn torn
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $torn [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $net clearGuides
+    incr kept
+  }
+  puts "eco: $kept routed nets keep their wires without guides"
+}
+
+# On the routed database the router can find no access point on a pin that
+# nothing changed (DRT-1231 on the SE pin of
+# g_slice[3].u_cost_slice.g_item[3].item_q[2]_reg, run 24, with no new or
+# resized cell within 3 um). The nets of that pin's cell are then torn too,
+# global routing lays guides again, and the router runs once more; a run
+# that tore that cell's nets passed the point where the error had stood.
+set route_attempts 3
+for {set attempt 1} {1} {incr attempt} {
+  keep_wires_without_guides
+  file delete -force $report_dir/6_3_eco_drc.rpt
+  utl::teeStringBegin
+  set code [catch {detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -verbose 1} result]
+  set log [utl::teeStringEnd]
+  if {$code == 0} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {$attempt >= $route_attempts || [llength $pins] == 0} {
+    error "eco: detailed routing failed: $result"
+  }
+  foreach {_ pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: cell of pin $pin not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $torn [$net getName]]} {
+        continue
+      }
+      dict set torn [$net getName] 1
+      incr rerouted
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: nets of [$inst getName] torn after DRT-1231"
+  }
+  global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_3_eco_congestion_$attempt.rpt
+}
 fill_core 6_3_eco
 
 set report [open $report_dir/6_3_eco_changes.rpt w]
 puts $report [format "%-26s %12d" cells_added $added]
 puts $report [format "%-26s %12d" cells_resized $resized]
 puts $report [format "%-26s %12d" cells_rewired $rewired]
-puts $report [format "%-26s %12d" nets_rerouted [dict size $torn]]
+puts $report [format "%-26s %12d" nets_rerouted $rerouted]
 puts $report [format "%-26s %12d" router_violations [router_violations $report_dir/6_3_eco_drc.rpt]]
 close $report
 

@@ -8,16 +8,19 @@ source flow/common.tcl
 set stage $::env(IMAGE_STAGE)
 read_stage $stage
 
-# Supply nets and routing hidden, so that macros, halos and cells show
+# Supply nets hidden, so that macros, halos and cells show; signal routing
+# shows on a routed stage. Cells under a pixel are not drawn at this size, so
+# the routing is what shows where the logic lies.
+set routed [regexp {^6_(2|3|final)} $stage]
 set options {}
-foreach {control visible} {
-  "Nets/Power"                    false
-  "Nets/Ground"                   false
-  "Shape Types/Routing/*"         false
-  "Misc/Instances/Names"          true
-  "Misc/Instances/Blockages"      true
-  "Misc/Scale bar"                true
-} {
+foreach {control visible} [list \
+  "Nets/Power"                    false \
+  "Nets/Ground"                   false \
+  "Shape Types/Routing/*"         [expr {$routed ? "true" : "false"}] \
+  "Misc/Instances/Names"          true \
+  "Misc/Instances/Blockages"      true \
+  "Misc/Scale bar"                true \
+] {
   lappend options -display_option [list $control $visible]
 }
 set width 2400

@@ -45,6 +45,10 @@ synthesized netlist up to run 7 and instances of the layout after it.
    21   hold stage trial    2      130,175  -6.0    -25.4   -14.0    0         n/a     second_layout.rst
    22   detailed routing    2      114,409  -11.2   -48.3   -16.7    0         0       second_layout.rst
    23   ECO, not routed     2      n/a      +10.1   0.0     +10.0    n/a       n/a     second_layout.rst
+   24   detailed routing    2      114,515  -26.4   -290.8  -14.8    0         0       third_layout.rst
+   25   sign-off, routed    2      114,409  -13.9   n/a     -16.7    n/a       n/a     second_layout.rst
+   26   ECO, not routed     2      n/a      +13.8   0.0     +10.0    n/a       n/a     third_layout.rst
+   27   sign-off, routed    2      114,515  -26.4   n/a     -14.8    n/a       n/a     third_layout.rst
    ===  ==================  =====  =======  ======  ======  =======  ========  ======  ===================
 
 Run 13 had not finished its second pass, and its DRC figure is the router's
@@ -66,3 +70,7 @@ repeated its hold stage at 15 ps and routed it (commit 75aa584). Run 23's
 figures are the ECO's own, on extracted parasitics before its cells were
 routed; its detailed route did not finish. Figures on
 SRAM paths rest on the typical-only SRAM views and are estimates.
+Run 24 rebuilt the layout from synthesis with the changes of commit 2f67640
+and routed it; run 25 is the whole sign-off run on run 22's layout and run
+27 the one on run 24's. Run 26's figures are the ECO's own on run 24, before
+its cells were routed; its router did not finish.

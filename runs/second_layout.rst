@@ -311,13 +311,12 @@ passed, 3 open and 6 not applicable.
    clocks       open    clock-pin slew at TT up to 122.7 ps against 60 ps at 168 of
                         15,393 register clock pins (SRAM clock pins up to 153 ps)
    electrical   open    slew over 0.32 ns at 116 pins, as in section 5
-   frozen       n/a     the configuration names no frozen start database
+   frozen       n/a     the configuration freezes nothing
    antenna      n/a     the kit has no antenna rules
-   rebuilt      n/a     the configuration names no committed view to rebuild
-   levels       n/a     the block is flat, with no hardened block of its own
-   faults       n/a     the configuration plants no fault
-   record       n/a     ``--record`` wrote the run's 21 figures to runs/signoff.csv
-                        in place of comparing them
+   rebuilt      n/a     no [[rebuilt]] view is listed
+   levels       n/a     no macro is a hardened block with a gds and no netlist
+   faults       n/a     no [[fault]] is listed for this run
+   record       n/a     21 figures were written to runs/signoff.csv, not compared
    ===========  ======  ==============================================================
 
 The own checks that ``make signoff`` runs after the command all passed:

@@ -9,46 +9,49 @@ region for 64 disparities, smooths it along each scanline and emits one
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of run 22 (`IMAGE_STAGE=6_final
-IMAGE_WIDTH=1000 make flow-image`): the two right-row columns face the
-corridor, the monitor stands at (0.40 W, 0.60 H), the 256 x 128 pairs hold
-the four corners, and every SRAM stands on the 2.16 um step where rows and
-M4 tracks meet.
+The picture shows the routed layout of run 24 with its signal routing and
+without the supply grid (`IMAGE_STAGE=6_final IMAGE_WIDTH=1000 make
+flow-image`): the two right-row columns face the corridor, the 256 x 128
+pairs hold the four corners, and every SRAM stands on the 2.16 um step where
+rows and M4 tracks meet. The monitor stands at (0.40 W, 0.60 H), under the
+routing at this scale.
 
 ## Status
 
 The block is not signed off. The RTL is frozen (see below). The layout of
-run 22 (runs/second_layout.rst) is routed with zero router violations. Every
-layout, logic and timing check of the sign-off command has run on it:
-gate-level simulation of the final netlist, equivalence, the RTL comparison,
-structure, crossings, DRC, LVS, routing, placement, macros, grid, power, IR
-and the SDC, corner, parasitics, constraint and exception checks pass, and the own checks (scan shift through all
-16 chains, Vt mix, floorplan, IR drop at the monitor) pass. It misses setup
-by 13.9 ps at SS (9 endpoints) and hold by 16.7 ps at FF (49 endpoints), slew
-at 116 pins and clock-pin slew at TT. The last whole sign-off run in one pass
-is run 20 (runs/first_signoff.rst), on run 19's layout. `LANES` is 2, the value nearest the planned 50,000
-cells after the first synthesis (108,988 cells at four lanes, 85,216 at
-two), so the engine takes one pixel every 32 cycles.
+run 24 (runs/third_layout.rst) is routed with zero router violations, and
+`make signoff` has run on it as a whole (run 27): the sign-off command in one
+pass, both modes, every corner and every group, then the own checks. The
+command's verdict was SIGNOFF FAIL: 25 checks passed, `slack` and
+`electrical` stayed open on their pending rows, and `clocks` failed only
+because its pending row had nothing left to hold (clock-pin slew at TT now
+57.6 ps against 60 ps, 0 of 15,393 pins over); the row has been removed.
+The layout misses setup by 26.4 ps at SS (34 endpoints) and hold by 14.8 ps
+at FF (45 endpoints) and 3.9 ps at TT (one scan link), and one pin is over
+the slew limit. `LANES` is 2, the value nearest the planned 50,000 cells
+after the first synthesis (108,988 cells at four lanes, 85,216 at two), so
+the engine takes one pixel every 32 cycles.
 
 The table gives each target of the specification against the latest measured
 figure, with the run that made it (runs/runs.rst lists the runs).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz | -13.9 ps WNS, 9 endpoints, routed and extracted (sign-off timing) | run 22, 75aa584 |
-| Hold at SS and FF | met | met at SS, -16.7 ps at FF, 49 endpoints (sign-off timing) | run 22, 75aa584 |
-| Cells | about 50,000 (estimate) | 77,119 at synthesis, 103,521 standard cells routed (114,409 instances before fill and taps) | run 22 |
-| Pixel rate | 64 / LANES cycles a pixel | 32 cycles at LANES = 2 | bench workload, 9020bf5 |
-| Frame rate | 150 x LANES / 4 frames/s | 80.4 frames/s (160.8 scaled to four lanes) | bench workload, 9020bf5 |
-| Latency | 7 rows + 22 pixel periods | 179,842 of 179,904 cycles | bench workload, 9020bf5 |
-| Starting utilization | 52% | 52.0% from the formula, 53.9% placed, 56.6% routed | runs 7 and 22 |
-| Monitor centre | (0.40 W, 0.60 H), N | within 0.03 um, N, fixed | floorplan check, run 22 |
-| Monitor keep-out | 2 um halo, no M1 to M4 | met | floorplan check, run 22 |
-| Monitor pins | setup and hold met in both modes | met; hold at FF 46.9 ps at least (doc/monitor_note.rst) | monitor report, run 22 |
-| SLVT share | at most 32% | 6.84% routed | vt_mix, run 22 |
-| Scan | 16 chains by domain | 15 x 1,008 to 1,009 on clk, 262 on pclk, each shifting through the final netlist | scan check, run 22 |
-| Static IR drop | 2% per rail, 1% at the monitor | VDD 1.14%, VSS 0.90%; 0.17% and 0.09% at the monitor (estimates: macro power as configured) | sign-off ir and monitor_ir, run 22 |
-| Power | none stated | 117.8 mW at TT on the workload (estimate) | sign-off power, run 22 |
+| Core clock, setup at SS with OCV | 1.0 GHz | -26.4 ps WNS, 34 endpoints, routed and extracted (sign-off timing) | run 27, 2f67640 |
+| Hold at SS and FF | met | met at SS; -14.8 ps at FF (45 endpoints), -3.9 ps at TT (1) (sign-off timing) | run 27, 2f67640 |
+| Cells | about 50,000 (estimate) | 77,119 at synthesis, 103,627 standard cells routed (114,515 instances before fill and taps) | run 24 |
+| Pixel rate | 64 / LANES cycles a pixel | 32 cycles at LANES = 2 | bench workload, run 27 |
+| Frame rate | 150 x LANES / 4 frames/s | 80.4 frames/s (160.8 scaled to four lanes) | bench workload, run 27 |
+| Latency | 7 rows + 22 pixel periods | 179,842 of 179,904 cycles | bench workload, run 27 |
+| Starting utilization | 52% | 52.0% from the formula, 53.9% placed, 56.7% routed | runs 7 and 24 |
+| Monitor centre | (0.40 W, 0.60 H), N | within 0.03 um, N, fixed | floorplan check, run 27 |
+| Monitor keep-out | 2 um halo, no M1 to M4 | met | floorplan check, run 27 |
+| Monitor pins | setup and hold met in both modes | met; hold at FF 46.3 ps at least (doc/monitor_note.rst) | monitor report, run 27 |
+| SLVT share | at most 32% | 6.71% routed | vt_mix, run 27 |
+| Scan | 16 chains by domain | 15 x 1,008 to 1,009 on clk, 262 on pclk, each shifting through the final netlist | scan check, run 27 |
+| Static IR drop | 2% per rail, 1% at the monitor | VDD 0.87%, VSS 0.84%; 0.17% and 0.09% at the monitor (estimates: macro power as configured) | sign-off ir and monitor_ir, run 27 |
+| Power | none stated | 117.9 mW at TT on the workload (estimate) | sign-off power, run 27 |
+| Clock-pin slew at TT | at most 60 ps | 57.6 ps, 0 of 15,393 pins over | sign-off clocks, run 27 |
 | Sign-off | SIGNOFF PASS | not signed off | |
 
 ## RTL freeze
@@ -68,34 +71,36 @@ and 98.0% of branches (sign-off coverage check on commit 0deca85).
 
 ## Open items
 
-Each sign-off miss stands in signoff/pending with its figure (run 22,
-runs/second_layout.rst).
+Each sign-off miss stands in signoff/pending with its figure (run 27,
+runs/third_layout.rst).
 
-- Routed timing misses setup by 13.9 ps at SS (pixel inputs into
-  `u_input`'s `hold_terms_q`, whose clock comes 70 ps before the mean arrival
-  that the port budgets count from, and a high-fanout select in
-  `u_row_store`) and hold by 16.7 ps at FF (write data of one right-row SRAM,
-  an estimate on its typical view, and scan links). The ECO stage
-  (`make eco`, setup and hold on the routed database) repaired both on
-  extracted figures (+10.1 ps setup, +10.0 ps hold, run 23), but its
-  detailed route did not finish: it ran out of memory in the router's first
-  pass. The final layout is run 22's.
-- Slew over 0.32 ns at 116 pins once extracted, under the limit on
-  global-routing estimates: the repair there needs a slew margin.
-- Clock-pin slew at TT up to 122.7 ps against 60 ps, now on mid-level nets of
-  the clock gates' own trees.
-- Clock pads are measured before the pads are legal; the legalization moved
-  the clock of `u_row_store`'s gated registers 34 ps earlier (run 21).
-- No whole sign-off run in one pass has run on run 22's layout: its checks
-  ran in parts (runs/second_layout.rst), the function group not among them,
-  and runs/signoff.csv still holds run 20's figures.
+- Routed timing misses setup by 26.4 ps at SS: paths from
+  `u_row_store.capture_macro_q[3]` through its buffered high-fanout select
+  to the colour registers `u_row_store.g_colour_column[2].colour_q`, whose
+  clock arrives 94.6 ps before the launch clock. Routing took 41.5 ps from
+  the hold stage's estimate (+15.1 ps). Hold misses by 14.8 ps at FF (45
+  endpoints: scan links, register paths and write data of one right-row
+  SRAM, an estimate on its typical view) and by 3.9 ps at TT (one scan link).
+- The ECO stage (`make eco`) repaired both on extracted figures (+13.8 ps
+  setup, +10.0 ps hold, run 26), but its router did not finish: it stopped on
+  DRT-1231 at a pin that the ECO had not touched, and without cleared guides
+  it drew every net again over the standing wires. The committed stage
+  clears the guides of the nets that keep their wires and tears the nets of
+  a DRT-1231 pin's cell before routing again; that form has not run. The
+  final layout is run 24's routed database.
+- Slew over 0.32 ns at one pin, the SE pin of the cloned clock gate
+  `clone_1_u_row_store.g_column_gate[7]` (0.346 ns at SS), down from 116
+  pins in run 25.
 - From an all-ones start the register-level model stops at its first edge on
   the assertion `colour_port_free` in `cbca_row_store`, which a synchronized
   reset gates before it is defined; the fix waits for the next RTL change.
-- The testbench's ten runs take about 150 s against the sign-off's 40 s
-  guideline, because the design simulates at about 40,000 cycles/s.
-- `make check` took 57 minutes in the last CI run against the 20-minute aim,
+- The testbench's ten runs take about 110 to 150 s against the sign-off's
+  40 s guideline, because the design simulates at about 40,000 cycles/s.
+- `make check` took 26 minutes in the last CI run against the 20-minute aim,
   most of it in synthesis, placement and the mutants.
+- The `make signoff` target ends with a failure while the verdict is not
+  SIGNOFF PASS; in run 27 it failed on the verdict and on the command's own
+  exit status.
 
 ## Documents
 
