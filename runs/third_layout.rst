@@ -112,7 +112,7 @@ at -14.8 ps) and ``g_slice[6]``'s item registers (-12.5 ps).
 (5 cells resized, 4 of them to a faster Vt) and hold (517 buffers, 512
 endpoints inside the 10 ps margin, 41 by the repair's own count); its own
 figures after the repair are +13.8 ps setup and +10.0 ps hold, before its
-cells were routed. The stage tore 1,042 nets. It ran three times, and none
+cells were routed. The stage tore 1,042 nets. It ran four times, and none
 reached a routed database:
 
 - At eight threads, the router stopped at the start of its first pass with
@@ -123,10 +123,12 @@ reached a routed database:
   read 961,129 guides, one set for every net: it drew every net again over
   the wires that stood, reached 2.1 million violations at 60% of the first
   pass and was stopped.
-- With the guides of the 106,660 nets that keep their wires cleared, at four
-  threads beside the sign-off run of section 5, the router stopped again
-  with DRT-1231 on the same pin, and the run was stopped when the machine's
-  free memory fell to 5 GB (22 GB in the router).
+- With the guides of the 106,660 nets that keep their wires cleared (7,762
+  guides left for the torn nets), at four threads beside the sign-off run of
+  section 5, the router stopped again with DRT-1231 on the same pin, and the
+  run was stopped when the machine's free memory fell to 5 GB (22 GB in the
+  router). A fourth run, of the committed stage at eight threads beside a
+  CI run, met the same error and was stopped the same way before its retry.
 
 A probe of the repaired placement found that nothing changed within 3 um
 of that flop: its pins keep their nets, and no new or resized cell stands
@@ -192,6 +194,10 @@ group, with the pending rows of run 25, and then the own checks. It took
    faults       n/a     no [[fault]] is listed for this run
    record       n/a     21 figures were written to runs/signoff.csv, not compared
    ===========  ======  ==============================================================
+
+With the row removed, ``signoff run signoff/cbca.toml --only clocks`` on
+the same layout passed 16 of 16 items (1,571 s), so the clocks check now
+passes and only ``slack`` and ``electrical`` stay open.
 
 The long leaves' split closed the clock-pin slew: run 25 had 168 register
 clock pins over 60 ps at TT, up to 122.7 ps. Global routing's slew margin

@@ -25,7 +25,8 @@ pass, both modes, every corner and every group, then the own checks. The
 command's verdict was SIGNOFF FAIL: 25 checks passed, `slack` and
 `electrical` stayed open on their pending rows, and `clocks` failed only
 because its pending row had nothing left to hold (clock-pin slew at TT now
-57.6 ps against 60 ps, 0 of 15,393 pins over); the row has been removed.
+57.6 ps against 60 ps, 0 of 15,393 pins over). With the row removed,
+`clocks` alone passed on the same layout (`--only clocks`).
 The layout misses setup by 26.4 ps at SS (34 endpoints) and hold by 14.8 ps
 at FF (45 endpoints) and 3.9 ps at TT (one scan link), and one pin is over
 the slew limit. `LANES` is 2, the value nearest the planned 50,000 cells
@@ -97,7 +98,9 @@ runs/third_layout.rst).
 - The testbench's ten runs take about 110 to 150 s against the sign-off's
   40 s guideline, because the design simulates at about 40,000 cycles/s.
 - `make check` took 26 minutes in the last CI run against the 20-minute aim,
-  most of it in synthesis, placement and the mutants.
+  most of it in synthesis, placement and the mutants; `.ci/run` on a clean
+  checkout of commit d4c578d, with an empty HOME and beside other runs, took
+  24 minutes and passed.
 - The `make signoff` target ends with a failure while the verdict is not
   SIGNOFF PASS; in run 27 it failed on the verdict and on the command's own
   exit status.
