@@ -146,7 +146,9 @@ global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_conges
 # The router draws every net that has guides, over the wires that stand (run
 # 24: 961,129 guides read and two million violations at 60% of the first
 # pass). A net that keeps its wires loses its guides, so that only the torn
-# nets are drawn.
+# nets are drawn. With that, the router still reached 1.37 million violations
+# at 30% of its first pass on run 24 (cause not found), so this stage does
+# not yet give a routed database.
 proc keep_wires_without_guides {} {
   upvar 1 torn torn
   set kept 0

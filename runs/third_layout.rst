@@ -112,7 +112,7 @@ at -14.8 ps) and ``g_slice[6]``'s item registers (-12.5 ps).
 (5 cells resized, 4 of them to a faster Vt) and hold (517 buffers, 512
 endpoints inside the 10 ps margin, 41 by the repair's own count); its own
 figures after the repair are +13.8 ps setup and +10.0 ps hold, before its
-cells were routed. The stage tore 1,042 nets. It ran four times, and none
+cells were routed. The stage tore 1,042 nets. It ran five times, and none
 reached a routed database:
 
 - At eight threads, the router stopped at the start of its first pass with
@@ -129,13 +129,21 @@ reached a routed database:
   run was stopped when the machine's free memory fell to 5 GB (22 GB in the
   router). A fourth run, of the committed stage at eight threads beside a
   CI run, met the same error and was stopped the same way before its retry.
+- A fifth run, of the committed stage alone at eight threads, met DRT-1231
+  on the same pin, tore that cell's 5 nets, laid guides again (7,871 for the
+  torn nets) and passed that point on its second attempt; its first pass
+  then reached 1.16 million violations at 20% and 1.37 million at 30%, and
+  it was stopped. Clearing the guides of the kept nets therefore did not
+  stop the violations; their cause was not found.
 
 A probe of the repaired placement found that nothing changed within 3 um
 of that flop: its pins keep their nets, and no new or resized cell stands
 near it. The committed stage therefore clears the guides of the nets that
 keep their wires and, on DRT-1231, tears the nets of the pin's cell, lays
-guides again by global routing and runs the router once more. That form has
-not run yet. The final layout is run 24's routed database (``FINAL_FROM``
+guides again by global routing and runs the router once more. That form
+ran once, alone, and was stopped in its first pass with over a million
+violations (the fifth run above): the stage does not yet give a routed
+database. The final layout is run 24's routed database (``FINAL_FROM``
 at its default, ``6_2_route``).
 
 5. Whole Sign-off Run (Run 27)

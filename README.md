@@ -87,8 +87,10 @@ runs/third_layout.rst).
   DRT-1231 at a pin that the ECO had not touched, and without cleared guides
   it drew every net again over the standing wires. The committed stage
   clears the guides of the nets that keep their wires and tears the nets of
-  a DRT-1231 pin's cell before routing again; that form has not run. The
-  final layout is run 24's routed database.
+  a DRT-1231 pin's cell before routing again; run alone, it passed the
+  DRT-1231 point but still reached 1.37 million violations at 30% of the
+  router's first pass and was stopped, cause not found. The final layout is
+  run 24's routed database.
 - Slew over 0.32 ns at one pin, the SE pin of the cloned clock gate
   `clone_1_u_row_store.g_column_gate[7]` (0.346 ns at SS), down from 116
   pins in run 25.
