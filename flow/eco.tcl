@@ -7,6 +7,7 @@ source flow/common.tcl
 source flow/report.tcl
 source flow/repair.tcl
 source flow/routed.tcl
+source flow/eco_swap.tcl
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -68,9 +69,6 @@ proc worst_slack_all {} {
 }
 set worst_before [worst_slack_all]
 
-proc drive_violations {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-}
 set drive_before [drive_violations]
 
 # ------------------------------------------------------------------------------
@@ -116,9 +114,17 @@ proc swap_slow_drivers {} {
 }
 
 set swaps [swap_slow_drivers]
+
+# Hold, then setup, by the next flavour on each failing path. A clean rebuild
+# of run 28's flow left the hold stage at +12.0 ps at FF against run 28's
+# +13.6, and run 28 kept only 0.2 ps once routed, so a routed hold miss of a
+# few ps can come from global routing's own variation. A slower flavour on
+# the path's last cells covers it with no new cell or wire.
+incr swaps [swap_for_hold $hold_margin_ps $setup_margin_ps]
+incr swaps [swap_for_setup $setup_margin_ps $hold_margin_ps]
 set drive_swapped [drive_violations]
 set worst_swapped [worst_slack_all]
-puts "eco: $swaps drivers swapped in place; $drive_swapped slew or capacitance misses and worst slack $worst_swapped ps left"
+puts "eco: $swaps cells swapped in place; $drive_swapped slew or capacitance misses and worst slack $worst_swapped ps left"
 
 # Repairs that add or move cells, and the routing that they need, follow only
 # where a miss is left. The router takes most of an hour a pass on this
@@ -348,7 +354,7 @@ puts $report [format "%-26s %12.1f" worst_slack_before_ps $worst_before]
 puts $report [format "%-26s %12.1f" worst_slack_after_ps $worst_after]
 puts $report [format "%-26s %12d" drive_misses_before $drive_before]
 puts $report [format "%-26s %12d" drive_misses_after $drive_after]
-puts $report [format "%-26s %12d" drivers_swapped $swaps]
+puts $report [format "%-26s %12d" cells_swapped $swaps]
 puts $report [format "%-26s %12d" routed_repairs $route_repairs]
 puts $report [format "%-26s %12d" eco_taken $taken]
 close $report
