@@ -317,7 +317,7 @@ changed, and every later stage was built from the committed scripts. The
 rebuild from a clean checkout with build/ empty has not been run with this
 flow.
 
-9. Clean Rebuild, Started
+9. Clean Rebuild, Stopped
 =========================
 
 A clean clone of commit 019b611 with an empty build folder started ``make
@@ -330,5 +330,6 @@ settings, gave the clean clone's figures, so run 28's global routing is the
 one that differs. The hold stage then ended at +7.4 ps setup and +12.0 ps
 hold at FF (run 28: +8.0 and +13.6). A run from a clean checkout therefore
 need not reproduce run 29's layout, whose hold margin at FF is 0.2 ps, and
-its sign-off must be judged on its own. The rebuild had reached detailed
-routing when this record was written and had not finished.
+its sign-off must be judged on its own. The rebuild stopped in detailed
+routing, with the session, and was not resumed. The release rebuild that
+replaced it is recorded in *Release 1.0, Runs 31 to 34*.

@@ -51,6 +51,11 @@ synthesized netlist up to run 7 and instances of the layout after it.
    27   sign-off, routed    2      114,515  14,054        -26.4   n/a     -14.8    n/a       n/a     third_layout.rst
    28   detailed routing    2      109,193  13,758        +4.2    0.0     +0.2     0         0       fourth_layout.rst
    29   ECO, swap in place  2      109,193  13,758        +4.2    0.0     +0.2     n/a       0       fourth_layout.rst
+   30   sign-off, routed    2      109,193  13,758        +4.2    n/a     +0.2     n/a       0       fourth_layout.rst
+   31   detailed routing    2      109,190  13,757        -10.0   -18.5   -1.8     0         0       release.rst
+   32   ECO, Vt swaps       2      109,190  13,757        +14.1   0.0     +3.2     n/a       0       release.rst
+   33   sign-off, clean     2      109,190  13,757        +14.1   n/a     +3.2     n/a       0       release.rst
+   34   release sign-off    2      109,190  13,757        +14.1   n/a     +3.2     n/a       0       release.rst
    ===  ==================  =====  =======  ============  ======  ======  =======  ========  ======  ===================
 
 Areas are the standard-cell area of the netlist or layout that the cell count
@@ -91,3 +96,10 @@ df96b9e and routed it (commit 2681982 for the ECO that read it); its
 figures are those of the ECO's extraction before any repair, and its
 instance count is the layout's before fill, as is run 29's. Run 29 is the
 ECO on run 28, which swapped one driver in place (commit 9b0789b).
+Run 31 rebuilt the layout from a clean clone of commit cad0925 with an
+empty build folder, through detailed routing; its figures are the ECO's
+extraction before any swap. Run 32 is its ECO, which swapped 46 cells to
+another threshold voltage and routed nothing. Run 33 is the sign-off
+command of that ``make signoff``, and run 34 the release run of the command
+(``--release``) on the same build. Their area is sign-off's, which a swap
+does not change.
