@@ -9,7 +9,7 @@ region for 64 disparities, smooths it along each scanline and emits one
 
 ![Floorplan of the final layout](doc/floorplan.png)
 
-The picture shows the final layout of run 29 without its routing and supply
+The picture shows the release layout (run 32) without its routing and supply
 grid (`IMAGE_STAGE=6_final IMAGE_ROUTING=0 IMAGE_WIDTH=900 make
 flow-image`): the two columns of right-row macros face the central corridor,
 the 256 x 128 pairs hold the four corners, and the PVT monitor stands in the
@@ -18,46 +18,48 @@ same layout with its signal routing.
 
 ## Status
 
-The block is signed off on its final layout. `make signoff THREADS=8
-SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` on commit 9b0789b (run 30) ran the
-sign-off command in one pass, both modes, every corner and every group, and
-it ended SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt,
-levels, faults and record had nothing to judge, and every own check then
-passed. signoff/pending is empty.
-The layout is run 28's routed database after run 29's ECO, rebuilt from the
-floorplan with the clock tree of commit df96b9e (runs/fourth_layout.rst):
-each clock gate's registers split under copies of the gate beside them, and
-one tree without the builder's delay-buffer balancing, which took the
-insertion delay at SS from 504.0-595.7 ps to 394.0-465.2 ps. The run reused
-the synthesized netlist of run 24, whose inputs had not changed, so the
-whole rebuild from a clean checkout that the release needs is still to be
-run. `LANES` is 2, the value nearest the planned 50,000 cells after the
-first synthesis, so the engine takes one pixel every 32 cycles.
+Release 1.0 is signed off. A clean clone of commit cad0925 with an empty
+build folder ran `make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`, which rebuilt everything from synthesis to GDS and
+the hand-off views (runs 31 and 32), ran the sign-off command (run 33) and
+then every own check. The command ended SIGNOFF PASS with 27 checks passed,
+and every own check passed. `signoff run signoff/cbca.toml --release` on the
+same build (run 34) compared the lock and the recorded figures as well, and
+ended SIGNOFF PASS with 29 checks passed. signoff/pending is empty. The
+record is runs/release.rst, with the check lines of both runs in
+runs/excerpts/.
 
-The table gives each target of the specification against its figure on the
-final layout of run 29 and the sign-off run 30 (commit 9b0789b), with
-runs/runs.rst listing every run.
+The routed layout of run 31 missed setup at SS by 10.0 ps and hold at FF by
+1.8 ps. The ECO stage cleared both by swapping 46 cells in place to another
+threshold voltage, with no new cell and no new wire. `LANES` is 2, the value
+nearest the planned 50,000 cells after the first synthesis, so the engine
+takes one pixel every 32 cycles.
+
+The table gives each target of the specification against its figure in the
+release runs 33 and 34 (commit cad0925), with runs/runs.rst listing every
+run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz | +4.2 ps WNS at SS, +177.9 ps at TT, +239.5 ps at FF in the functional mode; +670.0 ps at SS in the shift mode | run 30 |
-| Hold at SS, TT and FF | met | +5.2 ps at SS, +9.2 ps at TT, +0.2 ps at FF in both modes (the FF figure at an SRAM write-data pin, an estimate) | run 30 |
-| Slew, capacitance, fanout | kit limits | no pin over its slew or capacitance limit at any corner | run 30 |
-| Clock-pin slew at TT | at most 60 ps | 49.8 ps at most; port-register skew at SS 23.8 ps on clk (limit 50), 38.0 ps on pclk (limit 200) | run 30 |
-| Clock insertion delay at SS | none stated | 394.0 to 465.2 ps over the 15,129 `clk` flops (run 24: 504.0 to 595.7 ps) | physical report, run 29 |
-| Cells | about 50,000 (estimate) | 77,119 at synthesis, 98,305 standard cells (13,757.7 um²) routed | runs 7 and 29 |
-| Pixel rate | 64 / LANES cycles a pixel | 32 cycles at LANES = 2 | bench workload, run 30 |
-| Frame rate | 150 x LANES / 4 frames/s | 80.4 frames/s (160.8 scaled to four lanes) | bench workload, run 30 |
-| Latency | 7 rows + 22 pixel periods | 179,842 of 179,904 cycles | bench workload, run 30 |
-| Outline | fixed at RTL freeze | 332.262 x 256.770 um (85,315 um²) | floorplan check, run 30 |
-| Utilization | 52% at the start | 53.9% placed, 56.3% routed | runs 28 and 29 |
-| Monitor centre and keep-out | (0.40 W, 0.60 H), N, 2 um halo, no M1 to M4 | within 0.03 um, N, fixed; no cell within 2 um, M1 to M4 obstructed | floorplan check, run 30 |
-| Monitor pins | setup and hold met in both modes | met at SS and FF in both modes; hold at FF 27.2 ps at least (doc/monitor_note.rst) | monitor report, run 30 |
-| SLVT share | at most 32% | 7.07% routed (6,949 of 98,305 cells) | vt_mix, run 30 |
-| Scan | 16 chains by domain | 15 chains of 1,008 to 1,009 flops on clk and one of 262 on pclk, each shifting through the final netlist | scan check, run 30 |
-| Static IR drop | 2% per rail, 1% at the monitor | VDD 1.03% (7.23 mV), VSS 1.20% (8.39 mV); 0.18% and 0.09% at the monitor (estimates: macro power as configured) | sign-off ir and monitor_ir, run 30 |
-| Power | none stated | 121.8 mW at TT on the workload, 92.8 mW of it in macros (estimate) | sign-off power, run 30 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 with nothing to judge | run 30 |
+| Core clock, setup at SS with OCV | 1.0 GHz | +14.1 ps WNS at SS, +182.3 ps at TT, +243.1 ps at FF in the functional mode; +671.4 ps at SS in the shift mode | run 33 |
+| Hold at SS, TT and FF | met | +7.2 ps at SS, +7.2 ps at TT, +3.2 ps at FF in both modes (the FF figure on a scan link) | run 33 |
+| Slew, capacitance, fanout | kit limits | no pin over its slew or capacitance limit at any corner (worst slew 301.4 ps against 320 at SS) | run 33 |
+| Clock-pin slew at TT | at most 60 ps | 50.0 ps at most; port-register skew at SS 23.3 ps on clk (limit 50), 36.4 ps on pclk (limit 200) | run 33 |
+| Clock insertion delay at SS | none stated | 394.0 to 465.3 ps over the 15,129 `clk` flops (run 24: 504.0 to 595.7 ps) | physical report, run 33 |
+| Cells | about 50,000 (estimate) | 77,119 at synthesis, 98,302 standard cells (13,757.4 um²) routed | runs 7 and 33 |
+| Pixel rate | 64 / LANES cycles a pixel | 32 cycles at LANES = 2 | bench workload, run 33 |
+| Frame rate | 150 x LANES / 4 frames/s | 80.4 frames/s (160.8 scaled to four lanes) | bench workload, run 33 |
+| Latency | 7 rows + 22 pixel periods | 179,842 of 179,904 cycles | bench workload, run 33 |
+| Outline | fixed at RTL freeze | 332.262 x 256.770 um (85,315 um²), within the 85,200 to 85,400 um² fixed at RTL freeze | floorplan check, run 33; goals, run 34 |
+| Utilization | 52% at the start | 53.9% placed, 56.3% routed | runs 31 and 33 |
+| Monitor centre and keep-out | (0.40 W, 0.60 H), N, 2 um halo, no M1 to M4 | within 0.03 um, N, fixed; no cell within 2 um, M1 to M4 obstructed | floorplan check, run 33 |
+| Monitor pins | setup and hold met in both modes | met at SS and FF in both modes; hold at FF 25.7 ps at least (doc/monitor_note.rst) | monitor report, run 33 |
+| SLVT share | at most 32% | 7.08% routed (6,955 of 98,302 cells) | vt_mix, run 33 |
+| Scan | 16 chains by domain | 15 chains of 1,008 to 1,009 flops on clk and one of 262 on pclk, each shifting through the final netlist | scan check, run 33 |
+| Static IR drop | 2% per rail, 1% at the monitor | VDD 1.03% (7.21 mV), VSS 1.20% (8.41 mV); 0.18% and 0.09% at the monitor (estimates: macro power as configured) | sign-off ir and monitor_ir, run 33 |
+| Power | none stated | 121.8 mW at TT on the workload, 92.8 mW of it in macros (estimate) | sign-off power, run 33 |
+| DRC and LVS | no class beyond a stock block's | 258 rules, 0 violations; 0 opens and 0 shorts on 102,279 nets | runs 33 and 34 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (run 33); with `--release`, 29 passed, lock and record included (run 34) | runs 33 and 34 |
 
 Figures on SRAM paths rest on the SRAMs' typical-only timing views, derated
 by 10%, and are estimates.
@@ -79,24 +81,25 @@ and 98.0% of branches (sign-off coverage check on commit 0deca85).
 
 ## Open items
 
-- The sign-off run 30 was made on a build directory that already held
-  synthesis (unchanged since run 24); the whole rebuild from a clean
-  checkout, which the release needs, has not been run with this flow.
-- Hold at FF passes by 0.2 ps, at the write data of one left-colour SRAM,
-  a figure that rests on the SRAM's typical-only view (estimate).
-- Clock skew over all `clk` flops is 71.2 ps at SS against the 40 ps aimed
-  at, most of it in the row store's gated registers (70.5 ps).
-- The ECO stage clears slew and capacitance misses by swapping drivers in
-  place. Its routed repair path routes cleanly since extraction moved to a
-  session of its own, but its router takes about 19 minutes a pass on this
-  block (run 29), so a layout that needs it is better routed again.
+- Clock skew over all `clk` flops is 71.3 ps at SS against the 40 ps aimed
+  at, most of it in the row store's gated registers (run 33). Sign-off's
+  skew at the port registers, 23.3 ps, is within its 50 ps limit.
+- The margins are small: setup +14.1 ps at SS and hold +3.2 ps at FF after
+  the ECO's swaps. The routed layout before them missed both (run 31), and
+  global routing and the hold stage do not repeat exactly between runs.
+- The ECO's routed repair path, which adds cells and routes them, takes
+  about 19 minutes a pass on this block (run 29). The release layout did
+  not need it.
+- The Liberty timing models cover the functional mode only. The shift
+  mode's arcs are not written, because `write_timing_model` writes one
+  mode a model and the views hold one model a corner.
 - From an all-ones start the register-level model stops at its first edge on
   the assertion `colour_port_free` in `cbca_row_store`, which a synchronized
   reset gates before it is defined; the fix waits for the next RTL change.
 - The right-luma chip-enable mutant is caught with assertions off only by
   the testbench's RTL-probe build (`make bench-probes`), which the sign-off's
   own mutant run cannot use, so the sign-off still counts it as a survivor.
-- The testbench's ten runs take 76 s in all (run 30) against the sign-off's
+- The testbench's ten runs take 60 s in all (run 33) against the sign-off's
   40 s guideline, because the design simulates at about 40,000 cycles/s.
 - `make check` is near its 20-minute aim with no margin: `.ci/run` on a
   clean clone of commit 1400cfa, with an empty HOME, passed in 19 min 37 s,
@@ -131,7 +134,7 @@ check of the block from signoff/cbca.toml.
 |---|---|
 | `make check` | the test command: model self-tests, cases, testbench, mutants and coverage by `signoff`, the four-state reset check, flow through placement, early sign-off, floorplan, Vt and scan shift checks |
 | `make place` | synthesis, floorplan, power grid and placement into build/cbca |
-| `make gds` | clock tree, global routing, hold repair, detailed routing, the ECO on the routed database, final database and GDS (`FINAL_FROM=6_2_route` leaves the ECO out) |
+| `make gds` | clock tree, global routing, hold repair, detailed routing, the ECO on the routed database (threshold-voltage swaps in place, then routed repair only if a miss is left), final database and GDS (`FINAL_FROM=6_2_route` leaves the ECO out) |
 | `make monitor-report`, `make monitor-ir` | slack at the monitor's pins, and its IR drop from a sign-off run's IR folder |
 | `make views` | hand-off views: LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC |
 | `make views-check` | the views read back in a small top, and the models' port timing against flat timing (`views-check-bad` shows it failing on a damaged copy) |
@@ -142,6 +145,6 @@ check of the block from signoff/cbca.toml.
 Each flow stage runs again only when the content of its inputs changes.
 `THREADS` (default 4) sets the threads of every OpenROAD stage but detailed
 routing, which takes `ROUTE_THREADS` (default 14); both are part of the
-stages' hashes, and placement and the clock tree repeat exactly at fixed counts, while global routing did not repeat in a clean rebuild (runs/fourth_layout.rst, section 9). The runs recorded
+stages' hashes. Placement and the clock tree repeat exactly at fixed counts. Global routing repeated in the release rebuild but not in an earlier one, and hold repair differed by three buffers (runs/release.rst, section 1). The runs recorded
 here used `THREADS=8`. CI runs `.ci/run`, which installs the Python packages
 and calls `make check`. `make signoff` takes hours and runs outside CI.
