@@ -101,9 +101,9 @@ and 98.0% of branches (sign-off coverage check on commit 0deca85).
   own mutant run cannot use, so the sign-off still counts it as a survivor.
 - The testbench's ten runs take 60 s in all (run 33) against the sign-off's
   40 s guideline, because the design simulates at about 40,000 cycles/s.
-- `make check` is near its 20-minute aim with no margin: `.ci/run` on a
-  clean clone of commit 1400cfa, with an empty HOME, passed in 19 min 37 s,
-  against 24 to 26 minutes in earlier runs, with no check dropped.
+- `make check` misses its 20-minute aim: `.ci/run` on a clean clone of the
+  release commit, with an empty HOME and the machine otherwise idle, passed
+  in 23 min 46 s (19 min 37 s on commit 1400cfa), with no check dropped.
   Placement is its critical path, and its timing-driven global placement and
   repair run mostly on one thread.
 
