@@ -46,9 +46,14 @@ export RTL_FILES
 export SDC_FILE  := $(SDC)
 
 IMAGE_STAGE ?= 4_place
+
+# The checks of a placed design read the global placement, where CI's flow
+# stops, unless PLACED_STAGE names 4_place.
+PLACED_STAGE  ?= 4_1_gpl
+PLACED_TARGET := $(if $(filter 4_place,$(PLACED_STAGE)),place,gpl)
 IMAGE_ROUTING ?=
 
-.PHONY: synth floorplan pdn place cts-lower cts grt hold route eco final gds views flow-image clean-flow
+.PHONY: synth floorplan pdn gpl place cts-lower cts grt hold route eco final gds views flow-image clean-flow
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files ($(DESIGN_JSON) missing or without \"files\")"; exit 1; }
@@ -66,9 +71,14 @@ pdn: floorplan
 	  --inputs flow/pdn.tcl $(FLOW_COMMON) $(MONITOR_LEF) \
 	  -- $(OPENROAD) flow/pdn.tcl
 
-place: pdn
-	@$(STAGE) 4_place --prev 3_pdn --out $(FLOW_DIR)/4_place.odb \
-	  --inputs flow/place.tcl flow/scan_stitch.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+gpl: pdn
+	@$(STAGE) 4_1_gpl --prev 3_pdn --out $(FLOW_DIR)/4_1_gpl.odb \
+	  --inputs flow/gpl.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  -- $(OPENROAD) flow/gpl.tcl
+
+place: gpl
+	@$(STAGE) 4_place --prev 4_1_gpl --out $(FLOW_DIR)/4_place.odb \
+	  --inputs flow/place.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/place.tcl
 
 cts-lower: place
@@ -78,7 +88,7 @@ cts-lower: place
 
 cts: cts-lower
 	@$(STAGE) 5_cts --prev 5_1_cts_lower --out $(FLOW_DIR)/5_cts.odb \
-	  --inputs flow/cts.tcl flow/report.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  --inputs flow/cts.tcl flow/scan_restitch.tcl flow/scan_common.tcl flow/report.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/cts.tcl
 
 grt: cts
@@ -173,8 +183,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_JOBS)
 
-early: place
-	$(SIGNOFF) --early $(FLOW_DIR)/4_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
+early: $(PLACED_TARGET)
+	$(SIGNOFF) --early $(FLOW_DIR)/$(PLACED_STAGE).odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # The whole sign-off of the routed layout and the own checks. Every step runs
 # whatever failed before it, and the target fails at the end if any did. The
@@ -198,6 +208,7 @@ signoff: gds views
 # ------------------------------------------------------------------------------
 
 FLOORPLAN_STAGE ?= place
+
 
 # ------------------------------------------------------------------------------
 # Testbench with RTL probes
@@ -255,14 +266,14 @@ apb-proof:
 .PHONY: floorplan-check floorplan-check-bad xprop vt-mix floorplan-final vt-mix-final monitor-ir report-physical monitor-report \
   scan-chains scan-chains-placed
 
-floorplan-check: place
-	FLOORPLAN_ODB=$(FLOW_DIR)/4_place.odb FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) FLOORPLAN_CHAINS=1 \
+floorplan-check: $(PLACED_TARGET)
+	FLOORPLAN_ODB=$(FLOW_DIR)/$(PLACED_STAGE).odb FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) FLOORPLAN_CHAINS=1 \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 # The check must fail on a database with a turned macro and a moved monitor.
-floorplan-check-bad: place
+floorplan-check-bad: $(PLACED_TARGET)
 	mkdir -p build/checks
-	FLOORPLAN_ODB=$(FLOW_DIR)/4_place.odb FLOORPLAN_BAD_ODB=build/checks/bad_floorplan.odb \
+	FLOORPLAN_ODB=$(FLOW_DIR)/$(PLACED_STAGE).odb FLOORPLAN_BAD_ODB=build/checks/bad_floorplan.odb \
 	  openroad -exit -no_init tests/cases/bad_floorplan.tcl
 	@if FLOORPLAN_ODB=build/checks/bad_floorplan.odb FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) FLOORPLAN_CHAINS=1 \
 	  openroad -exit -no_init scripts/check_floorplan.tcl > build/checks/bad_floorplan.log; then \
@@ -279,8 +290,8 @@ floorplan-check-bad: place
 xprop:
 	$(PYTHON) scripts/check_xprop.py --out build/checks/xprop
 
-vt-mix: place
-	$(PYTHON) scripts/check_vt_mix.py $(FLOW_DIR)/4_place.odb
+vt-mix: $(PLACED_TARGET)
+	$(PYTHON) scripts/check_vt_mix.py $(FLOW_DIR)/$(PLACED_STAGE).odb
 
 # The same checks on the final layout, without rebuilding it
 floorplan-final:
@@ -309,8 +320,8 @@ endef
 scan-chains:
 	$(call scan_check,$(SCAN_NETLIST),build/checks/scan_chains)
 
-scan-chains-placed: place
-	$(call scan_check,$(FLOW_DIR)/4_place.odb,build/checks/scan_chains_placed)
+scan-chains-placed: $(PLACED_TARGET)
+	$(call scan_check,$(FLOW_DIR)/$(PLACED_STAGE).odb,build/checks/scan_chains_placed)
 
 monitor-ir:
 	$(PYTHON) scripts/check_monitor_ir.py --ir $(SIGNOFF_OUT)/ir
@@ -358,5 +369,5 @@ views-check-bad:
 
 .PHONY: check
 
-check: model-test cases-check function xprop place early floorplan-check floorplan-check-bad vt-mix scan-chains-placed
+check: model-test cases-check function xprop $(PLACED_TARGET) early floorplan-check floorplan-check-bad vt-mix scan-chains-placed
 	@echo "check: all targets passed"

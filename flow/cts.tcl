@@ -17,6 +17,12 @@ set pad_step_ps       30
 set target_share      0.9
 set setup_margin_ps   40
 set hold_margin_ps    15
+
+# Scan links join neighbours on one clock leaf once the chains are stitched
+# again below, so little of their clock path is unshared and their Q-to-SI
+# nets are short. They are repaired to a margin of their own. With the 15 ps
+# of data paths, 10,380 links needed a buffer (run 36).
+set scan_margin_ps    5
 set max_leaf_span_um  70
 
 # ------------------------------------------------------------------------------
@@ -288,6 +294,9 @@ estimate_parasitics -placement
 set step [pad_groups 1 $pad_step_ps]
 set step [pad_groups 2 $step]
 set step [pad_groups 3 $step]
+
+# Chains along the finished leaves
+source flow/scan_restitch.tcl
 write_db $build_dir/5_cts_tree.odb
 
 # ------------------------------------------------------------------------------
@@ -309,7 +318,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps
 
-repair_hold_free $hold_margin_ps
+repair_hold_split $hold_margin_ps $scan_margin_ps
 
 detailed_placement
 estimate_parasitics -placement

@@ -18,6 +18,9 @@ source flow/repair.tcl
 # and the routed database's few misses are for the ECO.
 set hold_margin_ps    17
 
+# Scan links between neighbours on one clock leaf, as at the tree stage
+set scan_margin_ps    5
+
 # ------------------------------------------------------------------------------
 # Design, corners and constraints
 # ------------------------------------------------------------------------------
@@ -35,7 +38,7 @@ estimate_parasitics -global_routing
 # margin held (run 18).
 set_layers
 global_route -start_incremental
-repair_hold_free $hold_margin_ps
+repair_hold_split $hold_margin_ps $scan_margin_ps
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/6_1_hold_legality.rpt
 

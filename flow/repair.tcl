@@ -47,6 +47,31 @@ proc repair_hold_free {margin_ps} {
   with_test_ports_free [list repair_timing -hold -hold_margin $margin_ps]
 }
 
+proc scan_inputs {} {
+  set pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == SI"]
+  }
+  return $pins
+}
+
+# Hold repair with one margin for data and another for scan links, with the
+# test ports free. Data endpoints are repaired first with the scan inputs'
+# hold checks set aside for that pass alone, then every endpoint to the scan
+# margin, which only the scan links still miss.
+#
+# The resizer takes BUFx2 of the least leaky flavour for hold. With the HB
+# delay cells and every flavour allowed it took HB4xp67 in LVT instead: 2,341
+# cells for 3,308 in the same area, but in the leakier flavour (probe on run
+# 38's tree).
+proc repair_hold_split {data_margin_ps scan_margin_ps} {
+  set scan_pins [scan_inputs]
+  set_false_path -hold -to $scan_pins
+  with_test_ports_free [list repair_timing -hold -hold_margin $data_margin_ps]
+  unset_path_exceptions -hold -to $scan_pins
+  with_test_ports_free [list repair_timing -hold -hold_margin $scan_margin_ps]
+}
+
 # A buffer beside each cloned clock gate, driving its SE pin alone, so that
 # the net that the clone shares with the gate it copies ends at a small input
 # near the clone. Returns the number of buffers added.

@@ -3,64 +3,13 @@
 # Scan chains stitched by placement
 # ------------------------------------------------------------------------------
 
+source flow/scan_common.tcl
+
 set block        [ord::get_db_block]
 set band_height  [dbu 10.0]
 
 # Chains 0 to 14 on clk and 15 on pclk, so no chain crosses a domain
 set chain_clocks [concat [lrepeat 15 clk] pclk]
-
-proc port_net {name} {
-  global block
-  foreach bterm [$block getBTerms] {
-    if {[string map {\\ {}} [$bterm getName]] eq $name} {
-      return [$bterm getNet]
-    }
-  }
-  error "no port $name"
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# Clock port behind a flop, through clock gates, buffers and inverters
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set source [net_driver $net]
-    if {$source eq ""} {
-      break
-    }
-    set inst   [$source getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-  return ""
-}
-
-proc output_net {inst pin} {
-  global block
-  set iterm [$inst findITerm $pin]
-  if {[$iterm getNet] eq "NULL"} {
-    set net [odb::dbNet_create $block "[$inst getName]_scan_$pin"]
-    $iterm connect $net
-  }
-  return [$iterm getNet]
-}
 
 # ------------------------------------------------------------------------------
 # Flops by clock, in serpentine order
@@ -147,45 +96,6 @@ foreach chain $chains clock $chain_clocks {
   incr index
 }
 close $report
-
-# A tie left without a load goes, with any buffer between it and the port
-# that moved. A buffer left behind would drive a net that keeps the port's
-# name, and the netlist would then show two drivers on the port.
-proc remove_dead {net} {
-  set removed 0
-  while {$net ne "NULL"} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
-        incr loads
-      }
-    }
-    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
-      break
-    }
-    set source [net_driver $net]
-    if {$source eq ""} {
-      break
-    }
-    set inst   [$source getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match TIE* $master]} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-      break
-    }
-    if {![string match BUF* $master]} {
-      break
-    }
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
-    set net $input
-  }
-  return $removed
-}
 
 # Nets go by name, since one walk can remove a net that is listed later.
 set removed 0

@@ -70,8 +70,9 @@ def main():
                 return
 
     # The stamp goes first, so that a stage stopped half-way runs again.
-    if os.path.exists(stamp):
-        os.remove(stamp)
+    for path in (stamp, os.path.join(args.build, args.name + ".digest")):
+        if os.path.exists(path):
+            os.remove(path)
     for path in args.out:
         if os.path.exists(path):
             os.remove(path)
@@ -96,9 +97,17 @@ def main():
     if missing:
         sys.exit(f"{args.name}: FAILED, no output {' '.join(missing)}")
 
+    # Output digests, so that two rebuilds can be compared stage by stage
+    digests = []
+    for path in args.out:
+        with open(path, "rb") as handle:
+            digests.append(f"{hashlib.sha256(handle.read()).hexdigest()}  {os.path.basename(path)}\n")
+    with open(os.path.join(args.build, args.name + ".digest"), "w") as handle:
+        handle.writelines(digests)
+
     with open(stamp, "w") as handle:
         handle.write(current + "\n")
-    print(f"{args.name}: done in {elapsed:.1f} s")
+    print(f"{args.name}: done in {elapsed:.1f} s, output {digests[0][:12]}")
 
 
 if __name__ == "__main__":
