@@ -21,7 +21,7 @@ set hold_margin_ps    15
 # Scan links join neighbours on one clock leaf once the chains are stitched
 # again below, so little of their clock path is unshared and their Q-to-SI
 # nets are short. They are repaired to a margin of their own. With the 15 ps
-# of data paths, 10,380 links needed a buffer (run 36).
+# of data paths, about 10,380 scan inputs fell under it (run 36).
 set scan_margin_ps    5
 set max_leaf_span_um  70
 

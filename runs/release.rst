@@ -180,3 +180,51 @@ The own checks ran on run 33's layout only. The ECO's swaps were judged by
 its own extraction and then by sign-off, and no separate probe checked the
 shift mode's hold after the swaps beyond sign-off's shift-mode timing, which
 passed. The open items of the block are listed in the README.
+
+6. Second Clean Rebuild (Run 35)
+================================
+
+A second clean checkout of the release commit's successor 65a28c4, which
+changes only the README, ran ``make signoff THREADS=8 SIGNOFF_JOBS=8`` with
+an empty build folder, the settings that the README gives. It did not sign
+off. After 211 minutes the command ended as below.
+
+.. code-block:: text
+
+   SIGNOFF FAIL cbca (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   fails from seed1, seed2, ones: no verdict after 20 minutes
+
+The workload run on the final netlist gave no verdict within the check's
+20 minutes from the all-ones start and two of the three random starts, and
+the other runs of the final netlist were then not run. The third random
+start passed later in the same check, while the other checks of the run
+shared the machine. Every other check passed, lock and record included, and
+every own check passed. Run 33 passed the same check on an equal netlist,
+so the verdict of a clean rebuild depended on the load of the machine: the
+gate-level runs had no time-out of their own to spare, and eight sign-off
+jobs left them no core of their own. Section 7 gives the fix.
+
+The layout itself differed from run 31's from global routing on. The table
+compares the two rebuilds stage by stage.
+
+.. table:: Runs 31 and 35, from equal inputs
+
+   ==================================  ==================  ==================
+   Figure                              Run 31              Run 35
+   ==================================  ==================  ==================
+   Placement and tree stage            equal to run 28     equal to run 28
+   After the tree, setup SS / hold FF  +41.0 / -24.4 ps    +41.0 / -24.4 ps
+   After global routing, hold FF       -24.2 ps            -23.7 ps
+   Instances after the hold stage      109,190             109,243
+   Routed, setup SS                    -10.0 ps            +11.3 ps
+   Routed, hold FF                     -1.8 ps             -2.2 ps
+   ECO swaps                           46                  32
+   Sign-off setup SS / hold FF         +14.1 / +3.2 ps     +11.3 / +2.1 ps
+   Standard cells, area                98,302, 13,757.4    98,355, 13,761.1
+   Power at TT, workload (estimate)    121.8 mW            121.8 mW
+   ==================================  ==================  ==================
+
+The ECO of run 35 swapped 31 cells for hold and one slew driver. Every
+figure of its sign-off stayed within the record check's tolerance of run 33.
+Release 1.0 stays signed off by runs 33 and 34, but a clean rebuild of its
+commit does not repeat that verdict unaided.
