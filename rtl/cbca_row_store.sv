@@ -266,9 +266,19 @@ module cbca_row_store
     end
   end
 
+  // Assertion arming
+  // The synchronized reset is unknown until it has been asserted once, so the
+  // assertions of this module judge only after that first reset. Nothing but
+  // the assertions reads the flag, and synthesis removes it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Slot order
   always @(posedge clk)
-    if (rst_n && slot_start && !frame_start)
+    if (reset_seen && rst_n && slot_start && !frame_start)
       slot_in_order: assert (slot_column == ahead_column_q && slot_row == ahead_row_q)
         else $error("slot (%0d, %0d) out of order", slot_column, slot_row);
 
@@ -488,7 +498,7 @@ module cbca_row_store
   end
 
   always @(posedge clk)
-    if (rst_n && slot_delay_q[1] && right_write_q)
+    if (reset_seen && rst_n && slot_delay_q[1] && right_write_q)
       right_port_free: assert (!step_new)
         else $error("right row write meets a read");
 
@@ -659,7 +669,6 @@ module cbca_row_store
   logic [1:0]        lane_window_q;
   logic [1:0][2:0]   data_macro_q;
   logic [1:0]        data_window_q;
-  logic [1:0][2:0]   capture_macro_q;
   logic [1:0]        capture_window_q;
   logic              colour_write;
   logic [127:0]      colour_write_data;
@@ -718,7 +727,6 @@ module cbca_row_store
       lane_window_q    <= '0;
       data_macro_q     <= '0;
       data_window_q    <= '0;
-      capture_macro_q  <= '0;
       capture_window_q <= '0;
     end else begin
       colour_addr_q    <= colour_addr_next;
@@ -729,14 +737,13 @@ module cbca_row_store
       lane_window_q    <= lane_window_next;
       data_macro_q     <= lane_macro_q;
       data_window_q    <= lane_window_q;
-      capture_macro_q  <= data_macro_q;
       capture_window_q <= data_window_q;
     end
   end
 
   // Single port
   always @(posedge clk)
-    if (rst_n)
+    if (reset_seen && rst_n)
       colour_port_free: assert (!lane_clash)
         else $error("two colour reads meet on one macro");
 
@@ -773,14 +780,31 @@ module cbca_row_store
   end
 
   // Lane pixels, two cycles after their reads
-  always_comb begin
+  // Each pixel item of a lane has its own copy of the macro select, which
+  // drives only that item's 24 bits of the 6:1 select. The copies all load
+  // the same value, so keep stops synthesis from merging them back into one.
+  localparam int ITEMS = 5;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_pixel
     logic [119:0] word;
     logic [2:0]   item;
-    for (int lane = 0; lane < 2; lane++) begin
-      word             = colour_capture[capture_macro_q[lane]];
-      item             = capture_window_q[lane] ? ahead_c5_item_q : ahead_x5_item_q;
-      lane_pixel[lane] = word[24*item +: 24];
+
+    for (genvar i = 0; i < ITEMS; i++) begin : g_item
+      logic [2:0] capture_macro_q;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          capture_macro_q <= '0;
+        else
+          capture_macro_q <= data_macro_q[lane];
+      end
+
+      assign word[24*i +: 24] = colour_capture[capture_macro_q][24*i +: 24];
     end
+
+    assign item             = capture_window_q[lane] ? ahead_c5_item_q : ahead_x5_item_q;
+    assign lane_pixel[lane] = word[24*item +: 24];
   end
 
   // ==========================================================================
