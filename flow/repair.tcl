@@ -60,16 +60,27 @@ proc scan_inputs {} {
 # hold checks set aside for that pass alone, then every endpoint to the scan
 # margin, which only the scan links still miss.
 #
-# The resizer takes BUFx2 of the least leaky flavour for hold. With the HB
-# delay cells and every flavour allowed it took HB4xp67 in LVT instead: 2,341
-# cells for 3,308 in the same area, but in the leakier flavour (probe on run
-# 38's tree).
+# The resizer's pruned buffer list holds no HB delay cell, since the platform
+# bars every *xp* cell, and hold repair took BUFx2 in RVT: 3,308 cells after
+# the tree (run 37). With the buffer list unpruned and only RVT buffers and
+# delay cells allowed, it took HB4xp67 instead: 2,336 cells in the same area,
+# with 0.5 mW less vectorless power at TT (probe on run 37's tree).
 proc repair_hold_split {data_margin_ps scan_margin_ps} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  set other_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
+  unset_dont_use $delay_cells
+  set_dont_use $other_buffers
+  set_opt_config -disable_buffer_pruning true
+
   set scan_pins [scan_inputs]
   set_false_path -hold -to $scan_pins
   with_test_ports_free [list repair_timing -hold -hold_margin $data_margin_ps]
   unset_path_exceptions -hold -to $scan_pins
   with_test_ports_free [list repair_timing -hold -hold_margin $scan_margin_ps]
+
+  reset_opt_config -disable_buffer_pruning
+  unset_dont_use $other_buffers
+  set_dont_use $delay_cells
 }
 
 # A buffer beside each cloned clock gate, driving its SE pin alone, so that
