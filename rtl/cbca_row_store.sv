@@ -790,7 +790,8 @@ module cbca_row_store
     logic [2:0]   item;
 
     for (genvar i = 0; i < ITEMS; i++) begin : g_item
-      logic [2:0] capture_macro_q;
+      logic [2:0]   capture_macro_q;
+      logic [119:0] selected;
 
       (* keep *)
       always_ff @(posedge clk) begin
@@ -800,7 +801,8 @@ module cbca_row_store
           capture_macro_q <= data_macro_q[lane];
       end
 
-      assign word[24*i +: 24] = colour_capture[capture_macro_q][24*i +: 24];
+      assign selected         = colour_capture[capture_macro_q];
+      assign word[24*i +: 24] = selected[24*i +: 24];
     end
 
     assign item             = capture_window_q[lane] ? ahead_c5_item_q : ahead_x5_item_q;
