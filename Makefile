@@ -197,7 +197,7 @@ signoff: gds views
 	set -o pipefail; mkdir -p $(dir $(SIGNOFF_OUT)); \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT).log || failed="$$failed signoff"; \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).log || failed="$$failed signoff-verdict"; \
-	for target in floorplan-final vt-mix-final scan-chains xprop monitor-ir report-physical monitor-report bench-probes apb-proof views-check views-check-bad; do \
+	for target in floorplan-final vt-mix-final scan-chains xprop monitor-ir report-physical monitor-report bench-probes apb-proof row-store-proof views-check views-check-bad; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -262,6 +262,61 @@ apb-proof:
 	  echo "apb-proof: the run without the setup rule passed, so the proof sees nothing"; exit 1; fi
 	@grep -q "DONE (FAIL" $(APB_PROOF_DIR)/no_setup_rule.log || { echo "apb-proof: no_setup_rule did not end in FAIL"; exit 1; }
 	@echo "apb-proof: mutant equal under the APB rules, and seen to differ without the setup rule"
+
+# ------------------------------------------------------------------------------
+# Row store proof against release 1.0
+# ------------------------------------------------------------------------------
+
+# The row store must be proved equal to its release version, and the same
+# proof must fail on a copy in which the select copy of item 2 loads the
+# other lane's macro. Both run at once, each under its own time limit, and a
+# time-out fails the target.
+ROW_STORE_PROOF_DIR     := build/formal/row_store
+ROW_STORE_RELEASE       := 823a306
+ROW_STORE_PROOF_SECONDS ?= 420
+ROW_STORE_PROOF_FILES   := rtl/cbca_pkg.sv rtl/cbca_clock_gate.sv rtl/cbca_sram_64x256.sv rtl/cbca_sram_256x128.sv \
+                           views/fakeram7_64x256.sv views/fakeram_256x128.sv tb/clock_gate_cell.sv \
+                           tests/formal/row_store_equiv.tcl
+
+.PHONY: row-store-proof
+row-store-proof:
+	rm -rf $(ROW_STORE_PROOF_DIR) && mkdir -p $(ROW_STORE_PROOF_DIR)/changed $(ROW_STORE_PROOF_DIR)/wrong_copy
+	set -o pipefail; git show $(ROW_STORE_RELEASE):rtl/cbca_row_store.sv \
+	  | sed -e 's/^module cbca_row_store\b/module cbca_row_store_release/' > $(ROW_STORE_PROOF_DIR)/cbca_row_store_release.sv
+	@[ $$(grep -c '^module cbca_row_store_release\b' $(ROW_STORE_PROOF_DIR)/cbca_row_store_release.sv) -eq 1 ] || \
+	  { echo "row-store-proof: the release copy was not renamed"; exit 1; }
+	for dir in changed wrong_copy; do \
+	  cp $(ROW_STORE_PROOF_FILES) $(ROW_STORE_PROOF_DIR)/cbca_row_store_release.sv $(ROW_STORE_PROOF_DIR)/$$dir/ || exit 1; \
+	done
+	cp rtl/cbca_row_store.sv $(ROW_STORE_PROOF_DIR)/changed/
+	sed -e 's/capture_macro_q <= data_macro_q\[lane\];/capture_macro_q <= data_macro_q[(i == 2) ? 1 - lane : lane];/' \
+	  rtl/cbca_row_store.sv > $(ROW_STORE_PROOF_DIR)/wrong_copy/cbca_row_store.sv
+	@if cmp -s rtl/cbca_row_store.sv $(ROW_STORE_PROOF_DIR)/wrong_copy/cbca_row_store.sv || \
+	  [ $$(diff rtl/cbca_row_store.sv $(ROW_STORE_PROOF_DIR)/wrong_copy/cbca_row_store.sv | grep -c '^>') -ne 1 ]; then \
+	  echo "row-store-proof: the wrong copy was not made as intended"; exit 1; fi
+	@start=$$(date +%s); \
+	for dir in changed wrong_copy; do \
+	  (cd $(ROW_STORE_PROOF_DIR)/$$dir && timeout $(ROW_STORE_PROOF_SECONDS) yosys -q -l proof.log -c row_store_equiv.tcl > /dev/null 2>&1; \
+	   echo $$? > status) & \
+	done; \
+	wait; \
+	echo "row-store-proof: both proofs ended after $$(( $$(date +%s) - start )) s"; \
+	changed=$(ROW_STORE_PROOF_DIR)/changed; wrong=$(ROW_STORE_PROOF_DIR)/wrong_copy; \
+	if [ "$$(cat $$changed/status)" != 0 ] || ! grep -q "Equivalence successfully proven" $$changed/proof.log; then \
+	  tail -20 $$changed/proof.log; echo; \
+	  echo "row-store-proof: the row store was not proved equal to release 1.0 (status $$(cat $$changed/status))"; exit 1; \
+	fi; \
+	grep -E "Of those cells [0-9]+ are proven" $$changed/proof.log | tail -1; \
+	if [ "$$(cat $$wrong/status)" != 1 ] || ! grep -Eq "^ERROR: Found [0-9]+ unproven" $$wrong/proof.log; then \
+	  tail -20 $$wrong/proof.log; echo; \
+	  echo "row-store-proof: the proof of the wrong copy did not fail as a proof (status $$(cat $$wrong/status))"; exit 1; \
+	fi; \
+	if ! grep -q 'Unproven .* \\lane_pixel_gold' $$wrong/proof.log; then \
+	  echo "row-store-proof: the wrong copy failed, but not on the lane pixels"; exit 1; \
+	fi; \
+	grep -E "^ERROR: Found [0-9]+ unproven" $$wrong/proof.log; \
+	grep 'Unproven .* \\lane_pixel_gold' $$wrong/proof.log | head -3; \
+	echo "row-store-proof: the row store equals release 1.0 at its ports, and the wrong copy is seen to differ"
 
 .PHONY: floorplan-check floorplan-check-bad xprop vt-mix floorplan-final vt-mix-final monitor-ir report-physical monitor-report \
   scan-chains scan-chains-placed
