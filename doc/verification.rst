@@ -259,6 +259,16 @@ define and runs flush and core_reset, and fails unless both pass with at
 least one line checked (15 and 23 lines). It is one of the own checks that
 ``make signoff`` runs after the sign-off command.
 
+The assertions of ``cbca_row_store`` judge only after the first reset that
+the module sees. Its synchronized reset reads 1 until it has been asserted
+once, so from an all-ones start the assertions would otherwise judge a state
+that no reset has set. The other assertions have no such arming. The flush
+run of a testbench built with Verilator's ``--x-initial unique`` and started
+from all ones (``+verilator+rand+reset+1``), continued past its errors,
+still reports failures at the first two edges in ``cbca_output``
+(``fifo_room``), ``cbca_region_sum`` (``slot_order``) and the four 240-word
+SRAM wrappers (``address_in_range``), and ends with ``BENCH PASS``.
+
 6. Review Findings
 ==================
 
@@ -475,3 +485,44 @@ had driven the port from a tie cell, and the written netlist then showed two
 drivers on every ``scan_out``. The script now removes that buffer and its
 tie. The simulation is functional only, without SDF, so shift hold is left
 to the timing checks.
+
+12. Row Store Equivalence
+=========================
+
+After the RTL freeze the macro select of the colour capture in
+``cbca_row_store`` was copied once for each pixel item of each lane (30
+flip-flops in place of 6), because it started the worst setup path at SS of
+every routed layout from run 24 on. ``make row-store-proof`` proves the
+changed module equal at its ports to its release 1.0 version (commit
+823a306). Yosys reads both versions into one session without their
+assertions (``tests/formal/row_store_equiv.tcl``). Each SRAM wrapper
+instance is removed and its pins become ports of the same name in both
+versions, so its read data is an input that both share, and its clock, chip
+enable, write enable, address and write data are outputs that are compared.
+The clock gates keep the kit cell's latch model. Every flip-flop and latch
+is modelled on one global step with ``clk`` a free input, so a gated
+register loads only while its gate is open.
+
+Every signal that has the same name in both versions is compared, which
+covers the ports, the wrapper pins and the internal registers. The proof
+shows that once all of them agree at one step, they agree at every later
+step, for any inputs, read data and clock. The select copies have no
+partner in the release version and need none, because they load from the
+same-named register of the stage before. An undefined value counts as 0 in
+both versions. The target also runs the proof on a copy in which the select
+copy of item 2 loads the other lane's macro, and requires that proof to fail
+on the lane pixels. Both proofs run at once, each under a limit of 420 s,
+and a time-out or an unproven signal in the changed module fails the target.
+The results on the RTL of commit dfd07ed are given below.
+
+.. table:: Row store proof
+
+   ================================  ============================  ===================
+   Version                           Result                        Compared bits
+   ================================  ============================  ===================
+   changed row store                 proven                        16,035 of 16,035
+   select copy of item 2 from the    fails, as it must             48 unproven, both
+   other lane                                                      lanes' pixels
+   ================================  ============================  ===================
+
+The two proofs together took 239 s with other runs on the machine.
