@@ -192,10 +192,17 @@ early: $(PLACED_TARGET)
 # only SIGNOFF PASS passes.
 SIGNOFF_OUT ?= build/signoff/cbca
 
+# The whole run starts 40 gate-level simulations of the final netlist, one
+# core each for up to 40 minutes, beside the other checks. With 8 jobs and 8
+# threads the workload runs got no verdict within their time-out (run 35).
+# Twelve jobs give each simulation a core of its own and leave three of the
+# 15 for the checks that run several threads.
+SIGNOFF_RUN_JOBS ?= 12
+
 signoff: gds views
 	@failed=""; \
 	set -o pipefail; mkdir -p $(dir $(SIGNOFF_OUT)); \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT).log || failed="$$failed signoff"; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT).log || failed="$$failed signoff"; \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).log || failed="$$failed signoff-verdict"; \
 	for target in floorplan-final vt-mix-final scan-chains xprop monitor-ir report-physical monitor-report bench-probes apb-proof row-store-proof views-check views-check-bad; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \

@@ -6,6 +6,13 @@
 include = "signoff/cbca.limits.toml"
 design  = "design.json"
 
+# The final netlist simulates about 25 times slower than the synthesized one:
+# the flush run took 721 s of CPU on run 36's hold-stage netlist against 29 s
+# on its synthesized netlist, and the workload run more than 20 minutes, the
+# gate-level time-out, from every start (run 40). Four times the time-outs
+# leave each run twice its measured time on a core of its own.
+patience = 4
+
 [files]
 synth = "build/cbca/1_synth.v"
 odb   = "build/cbca/6_final.odb"

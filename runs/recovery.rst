@@ -1,0 +1,168 @@
+.. ----------------------------------------------------------------------------
+.. recovery.rst
+.. Record of the area and power recovery runs
+.. ----------------------------------------------------------------------------
+
+=====================================
+Area and Power Recovery, Runs 36 to 41
+=====================================
+
+1. Baseline Rebuild (Run 36)
+============================
+
+A clean clone of commit 65a28c4 (release 1.0 with a README change) rebuilt
+the layout with ``make gds views THREADS=8`` into an empty build folder. The
+run was stopped at the start of detailed routing, so that the router's
+cores and memory went to run 37, and its hold-stage database stands for the
+release 1.0 layout: routing adds only fill, and the ECO of release 1.0
+swapped cells without adding any. The machine of these runs was about 2.8
+times slower per thread than that of run 31 (synthesis 542 s against
+190 s), and the runs shared its 15 cores, so stage times are not comparable
+with earlier records.
+
+.. table:: Stage times of run 36 (s)
+
+   ===============  ========
+   Stage            Time
+   ===============  ========
+   1_synth          542.1
+   2_floorplan      69.9
+   3_pdn            20.0
+   4_place          2,155.5
+   5_1_cts_lower    178.8
+   5_cts            1,351.6
+   6_1_grt          651.9
+   6_1_hold         750.3
+   ===============  ========
+
+The tree stage placed 12,308 hold buffers, as in run 28, and the hold stage
+3,813 more (run 28: 3,761), so the layout carries 16,121 hold buffers beside
+2,951 clock pads. Global routing ended at -23.7 ps of hold at FF, as in
+run 35, and the hold stage at 109,244 instances (run 35: 109,243).
+
+2. Scan Chains Along the Clock Leaves (Run 37)
+==============================================
+
+The tree stage repaired hold with a 15 ps margin on every endpoint with the
+test ports free. Placement had stitched the chains in a serpentine over the
+die, so neighbours in a chain often hung on different clock leaves, and a
+link between them ran on clocks that shared only the upper tree. At 15 ps,
+12,333 endpoints missed, and about 10,380 of them were scan inputs.
+
+From commit 86e99a8 the tree stage stitches the chains again once the pads
+are in (``flow/scan_restitch.tcl``). The flops of each domain are grouped
+by unit and by leaf driver (a gate copy, a split-leaf buffer, a pad or a
+leaf buffer of the tree builder), units follow each other in a serpentine
+of their centres, leaves in a serpentine of 20 um bands, and the flops of a
+leaf by nearest neighbour. The 16 chains keep their split by domain and
+their lengths (1,008 or 1,009 flops on ``clk``, 262 on ``pclk``). A link
+then crosses leaves only where a leaf ends, about once in ten flops.
+Hold is repaired in two passes: data endpoints first to the stage's margin
+with the scan inputs' hold checks set aside, then every endpoint to a 5 ps
+margin, which only scan links still miss.
+
+Run 37 ran the changed tree, global routing and hold stages on run 36's
+lower tree database, which both runs share. Its hold stage still took
+HB4xp67 in LVT for its 327 buffers, from a trial of the delay cells that
+section 3 replaced.
+
+.. table:: Run 36 against run 37 (ps, um and um2)
+
+   ====================================  ============  ============
+   Figure                                Run 36        Run 37
+   ====================================  ============  ============
+   Scan wire between linked flops        53,466        44,476
+   Leaf crossings per clk chain          n/a           66 to 126
+   Hold endpoints under margin, tree     12,333        1,953 + 424
+   Hold buffers, tree stage              12,308        3,308
+   Hold buffers, hold stage              3,813         327
+   Hold buffers in all                   16,121        3,635
+   Clock pads                            2,951         2,951
+   Tree stage, setup SS / hold FF        +41.0 / -24.4 +40.2 / +3.3
+   Global routing, setup SS / hold FF    +49.4 / -23.7 +50.5 / -25.7
+   Hold stage, setup SS / hold FF        +7.4 / +12.0  +8.6 / +5.0
+   Instances after the hold stage        109,244       96,807
+   Cell area after the hold stage        14,078.0      13,184.6
+   ====================================  ============  ============
+
+The scan wire is the Manhattan distance between linked flops, and the
+restitch removed 30 buffers that had served only old links. Areas are the
+flow's own figure (taps included), which runs above sign-off's standard-cell
+area. The worst hold path at global routing ends at a write data pin of the
+right-luma SRAM in both runs and rests on its typical-only view (estimate).
+Both hold stages cost setup on the input ports, where the hold fix of a
+port path lies on the setup path as well (``left_data[5]`` to
+``u_input.g_stream[0].hold_terms_q[40]`` at +8.6 ps in run 37).
+
+3. Hold Cells (Run 38)
+======================
+
+The resizer chose BUFx2 in RVT for every hold buffer. Its pruned buffer
+list keeps the least leaky flavour's buffers and holds no HB delay cell,
+since the platform bars every ``*xp*`` cell. Two probes on run 37's tree
+database repeated the tree stage's repair with the delay cells allowed and
+the list unpruned.
+
+.. table:: Hold repair after run 37's tree, by the cells allowed
+
+   ======================================  ==========  ===========  ==========
+   Cells allowed                           Cells       Area (um2)   Flavour
+   ======================================  ==========  ===========  ==========
+   Pruned list (as in run 37)              3,308       241          RVT
+   Every buffer and HB cell                2,341       239          LVT
+   RVT buffers and HB cells                2,336       238          RVT
+   ======================================  ==========  ===========  ==========
+
+With RVT only, the resizer took HB4xp67 for every buffer. Vectorless power
+at TT (input activity 0.1) was 0.5 mW lower in the combinational group than
+with BUFx2 (88.6 against 89.1 mW). The flow takes that setting from commit
+3f5f950. Its effect on the workload's power is not measured yet.
+
+4. Repeatability (Run 39)
+=========================
+
+Runs 31 and 35, built from equal inputs, differed from global routing on.
+Global routing ran twice more from run 36's tree database at 4 threads, and
+the hold stage twice from the result at 2 threads. Every database was equal
+to run 36's, written at 8 threads, byte for byte (``6_1_grt.odb``
+5313a65a, ``6_1_hold.odb`` 686bc263), as were the guides and every report.
+These stages therefore repeat on one machine at any thread count, and the
+difference between runs 31 and 35 came in with their inputs or with the
+machine. The stage reports of the tree stage were equal in runs 31 and 35,
+but their databases were not compared. From commit 86e99a8 every stage
+writes the SHA-256 digest of its outputs beside its input hash
+(``build/cbca/STAGE.digest``), so two rebuilds can name the first stage
+whose output differs.
+
+5. Gate-Level Run Times (Run 40)
+================================
+
+The sign-off's gate-level check ran on run 36's synthesized netlist and on
+its hold-stage netlist, which has every cell of the final netlist but fill,
+at three jobs while the machine was shared.
+
+.. table:: Gate-level run times, one start (s of CPU unless stated)
+
+   ===================  ===========  ====================
+   Run                  Synthesized  Hold-stage netlist
+   ===================  ===========  ====================
+   workload             100          more than 1,200 wall
+   flush                29           721
+   all ten runs         580          not reached
+   ===================  ===========  ====================
+
+The final netlist simulates about 25 times slower than the synthesized one,
+so the workload runs reach the check's 20-minute time-out, as in run 35,
+and every later run of the final netlist is then not run. The sign-off
+configuration sets ``patience = 4``, and ``make signoff`` runs the command
+with 12 jobs (``SIGNOFF_RUN_JOBS``), so that each simulation has a core of
+its own.
+
+6. Not Checked and Open
+=======================
+
+Run 36 was not routed, and no sign-off ran in this series. Run 37's routed
+and signed-off figures, the workload's power and the correlation of the scan
+links' hold slack with extraction are not yet measured, so the 5 ps scan
+margin rests on the short, shared-leaf links alone. The pads of the tree
+stage (2,951) and the skew were not changed.

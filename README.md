@@ -25,9 +25,23 @@ the hand-off views (runs 31 and 32), ran the sign-off command (run 33) and
 then every own check. The command ended SIGNOFF PASS with 27 checks passed,
 and every own check passed. `signoff run signoff/cbca.toml --release` on the
 same build (run 34) compared the lock and the recorded figures as well, and
-ended SIGNOFF PASS with 29 checks passed. signoff/pending is empty. The
-record is runs/release.rst, with the check lines of both runs in
-runs/excerpts/.
+ended SIGNOFF PASS with 29 checks passed. The record is runs/release.rst,
+with the check lines of both runs in runs/excerpts/.
+
+A second clean rebuild of the release (commit 65a28c4, run 35) with the same
+settings did not sign off. After 211 minutes the command ended SIGNOFF FAIL
+on gatesim alone: the workload run on the final netlist gave no verdict
+within the check's 20-minute time-out from three of its four starts, and the
+other runs of the final netlist were then not run. Every other check and
+every own check passed. The final netlist simulates about 25 times slower
+than the synthesized one (run 40), so the verdict depended on the machine's
+load. The layout of run 35 also differed from run 31's from global routing
+on (setup +11.3 ps and hold +2.1 ps at sign-off, against +14.1 and +3.2 ps),
+with every figure within the record check's tolerance. runs/release.rst,
+section 6, gives both rebuilds side by side. The sign-off configuration now
+multiplies the time-outs by four (`patience`), and `make signoff` runs the
+command with 12 jobs, so that each gate-level run has a core of its own. No
+clean rebuild has yet run with these settings.
 
 The routed layout of run 31 missed setup at SS by 10.0 ps and hold at FF by
 1.8 ps. The ECO stage cleared both by swapping 46 cells in place to another
@@ -64,6 +78,47 @@ run.
 Figures on SRAM paths rest on the SRAMs' typical-only timing views, derated
 by 10%, and are estimates.
 
+## Work toward release 1.1
+
+Release 1.1 aims to recover the area and power that release 1.0 added after
+placement, with the same function, outline, lane count and limits. Its
+targets stand in the table below beside release 1.0's figures. The 1.1
+column holds only what the runs so far have measured, on layouts that have
+not yet been signed off.
+
+| Figure | Release 1.0 (runs 31 to 34) | Release 1.1 target | Measured so far |
+|---|---|---|---|
+| Standard-cell area at sign-off | 13,757.4 um² | at most 12,900 um² | flow area 13,184.6 against 14,078.0 um² after the hold stage (runs 37 and 36) |
+| Power at TT on the workload (estimate) | 121.8 mW | at most 118.9 mW | not measured |
+| Hold buffers, all stages | 16,121 in the rebuild (run 36) | at most 4,000 | 3,635 (run 37) |
+| Skew among registers that exchange data, SS | 71.3 ps over all `clk` flops | about 40 ps | not worked on |
+| Routed layout before the ECO | setup -10.0 ps at SS, hold -1.8 ps at FF | met at every corner | not measured |
+| Setup at SS at sign-off | +14.1 ps (+11.3 ps in run 35) | at least +25 ps | not measured |
+| CI | 23 min 46 s | at most 20 min | see run 41 |
+
+The changes so far are listed below, each with its record in
+runs/recovery.rst.
+
+- The tree stage stitches the scan chains again along the clock leaves, so
+  that neighbours in a chain share a leaf driver, and repairs scan links to
+  a hold margin of their own (5 ps) after the data paths (15 ps). The hold
+  buffers of the tree and hold stages fell from 16,121 to 3,635 (runs 36
+  and 37).
+- Hold repair takes the RVT delay cell HB4xp67 in place of BUFx2 (run 38).
+- The select register `capture_macro_q` of the row store, the start of the
+  worst setup path in runs 24, 28, 31 and 33, has one copy for each pixel
+  item of each lane (30 flops for 6), proved equal at the row store's ports
+  to release 1.0 by `make row-store-proof`. The same change arms the row
+  store's assertions only after the first reset, which clears the all-ones
+  start of the register-level model.
+- The views stage writes shift-mode Liberty models beside the functional
+  ones, checked by `make views-check`.
+- `make report-physical` counts the cells added after placement by kind.
+- Global placement is a stage of its own (4_1_gpl), where CI's flow stops.
+- Global routing and the hold stage repeat byte for byte on one machine at
+  any thread count (run 39), and every stage now writes a digest of its
+  outputs, so two rebuilds can name the first stage that differs.
+
 ## RTL freeze
 
 The RTL is frozen at commit 0deca85, the last change to rtl/. The outline
@@ -79,23 +134,29 @@ Coverage runs in CI from the freeze on, and a later RTL change needs a reason
 from a report, a review or a failing test. Coverage reaches 99.7% of lines
 and 98.0% of branches (sign-off coverage check on commit 0deca85).
 
+The one change since the freeze copies the row store's colour-capture select
+per pixel item (commits 22c3dbf and e73eb0f), because its fan-out started
+the worst setup path of every routed layout since run 24. It adds 24 flops
+and about 100 um² at synthesis, and leaves the outline as it is.
+
 ## Open items
 
 - Clock skew over all `clk` flops is 71.3 ps at SS against the 40 ps aimed
   at, most of it in the row store's gated registers (run 33). Sign-off's
   skew at the port registers, 23.3 ps, is within its 50 ps limit.
 - The margins are small: setup +14.1 ps at SS and hold +3.2 ps at FF after
-  the ECO's swaps. The routed layout before them missed both (run 31), and
-  global routing and the hold stage do not repeat exactly between runs.
+  the ECO's swaps. The routed layout before them missed both (run 31).
+  Runs 31 and 35 differed from global routing on, although those stages
+  repeat exactly on one machine (run 39); the first differing stage between
+  two machines is not yet known.
+- A clean `make signoff` with the new time-outs and job count has not run.
+  The gate-level runs of the final netlist then take hours of CPU.
+- The 5 ps hold margin of scan links rests on their structure (neighbours on
+  one leaf, short nets), and its correlation with extraction is not yet
+  measured. The tree stage still places 2,951 clock pads.
 - The ECO's routed repair path, which adds cells and routes them, takes
   about 19 minutes a pass on this block (run 29). The release layout did
   not need it.
-- The Liberty timing models cover the functional mode only. The shift
-  mode's arcs are not written, because `write_timing_model` writes one
-  mode a model and the views hold one model a corner.
-- From an all-ones start the register-level model stops at its first edge on
-  the assertion `colour_port_free` in `cbca_row_store`, which a synchronized
-  reset gates before it is defined; the fix waits for the next RTL change.
 - The right-luma chip-enable mutant is caught with assertions off only by
   the testbench's RTL-probe build (`make bench-probes`), which the sign-off's
   own mutant run cannot use, so the sign-off still counts it as a survivor.
@@ -104,8 +165,9 @@ and 98.0% of branches (sign-off coverage check on commit 0deca85).
 - `make check` misses its 20-minute aim: `.ci/run` on a clean clone of the
   release commit, with an empty HOME and the machine otherwise idle, passed
   in 23 min 46 s (19 min 37 s on commit 1400cfa), with no check dropped.
-  Placement is its critical path, and its timing-driven global placement and
-  repair run mostly on one thread.
+  Its flow now stops at global placement, which was about three quarters of
+  the placement stage's time in run 36. Synthesis and global placement,
+  both mostly on one thread, are its critical path.
 
 ## Documents
 
@@ -132,19 +194,23 @@ check of the block from signoff/cbca.toml.
 
 | Command | Action |
 |---|---|
-| `make check` | the test command: model self-tests, cases, testbench, mutants and coverage by `signoff`, the four-state reset check, flow through placement, early sign-off, floorplan, Vt and scan shift checks |
-| `make place` | synthesis, floorplan, power grid and placement into build/cbca |
+| `make check` | the test command: model self-tests, cases, testbench, mutants and coverage by `signoff`, the four-state reset check, flow through global placement, early sign-off, floorplan, Vt and scan shift checks on the global placement (`PLACED_STAGE=4_place` runs them on the placed design) |
+| `make gpl`, `make place` | synthesis, floorplan, power grid and global placement with the scan chains, then timing repair and detailed placement, into build/cbca |
 | `make gds` | clock tree, global routing, hold repair, detailed routing, the ECO on the routed database (threshold-voltage swaps in place, then routed repair only if a miss is left), final database and GDS (`FINAL_FROM=6_2_route` leaves the ECO out) |
 | `make monitor-report`, `make monitor-ir` | slack at the monitor's pins, and its IR drop from a sign-off run's IR folder |
-| `make views` | hand-off views: LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC |
+| `make views` | hand-off views: LEF abstract, Liberty at SS, TT and FF in the functional and shift modes, netlists, SPEF, SDC |
 | `make views-check` | the views read back in a small top, and the models' port timing against flat timing (`views-check-bad` shows it failing on a damaged copy) |
-| `make report-physical` | outline, cells and clock latency by unit and gating at SS and FF on the final layout |
+| `make report-physical` | outline, cells and clock latency by unit and gating at SS and FF on the final layout, and the cells added after placement by kind with their area and power |
 | `make bench-probes`, `make apb-proof` | the testbench's right-luma schedule check, and the proof of the APB prdata mutant |
-| `make signoff` | everything to GDS and the views, then `signoff run signoff/cbca.toml` and the own checks on the final layout |
+| `make row-store-proof` | the row store proved equal at its ports to its release 1.0 version, and the same proof seen to fail on a wrong select copy |
+| `make signoff` | everything to GDS and the views, then `signoff run signoff/cbca.toml` with 12 jobs (`SIGNOFF_RUN_JOBS`) and the own checks on the final layout |
 
 Each flow stage runs again only when the content of its inputs changes.
 `THREADS` (default 4) sets the threads of every OpenROAD stage but detailed
 routing, which takes `ROUTE_THREADS` (default 14); both are part of the
-stages' hashes. Placement and the clock tree repeat exactly at fixed counts. Global routing repeated in the release rebuild but not in an earlier one, and hold repair differed by three buffers (runs/release.rst, section 1). The runs recorded
-here used `THREADS=8`. CI runs `.ci/run`, which installs the Python packages
-and calls `make check`. `make signoff` takes hours and runs outside CI.
+stages' hashes. Global routing and the hold stage gave byte-equal databases
+at 2, 4 and 8 threads on one machine (runs/recovery.rst, section 4). Each
+stage writes the SHA-256 digest of its outputs to build/cbca/STAGE.digest,
+and prints the digest's first characters after the stage time. The runs
+recorded here used `THREADS=8`. CI runs `.ci/run`, which installs the Python
+packages and calls `make check`. `make signoff` takes hours and runs outside CI.
