@@ -141,22 +141,28 @@ The sign-off's gate-level check ran on run 36's synthesized netlist and on
 its hold-stage netlist, which has every cell of the final netlist but fill,
 at three jobs while the machine was shared.
 
-.. table:: Gate-level run times, one start (s of CPU unless stated)
+.. table:: Gate-level run times from the first random start (s of CPU)
 
-   ===================  ===========  ====================
+   ===================  ===========  ==================
    Run                  Synthesized  Hold-stage netlist
-   ===================  ===========  ====================
-   workload             100          more than 1,200 wall
+   ===================  ===========  ==================
+   workload             100          2,271
    flush                29           721
    all ten runs         580          not reached
-   ===================  ===========  ====================
+   ===================  ===========  ==================
 
-The final netlist simulates about 25 times slower than the synthesized one,
-so the workload runs reach the check's 20-minute time-out, as in run 35,
-and every later run of the final netlist is then not run. The sign-off
-configuration sets ``patience = 4``, and ``make signoff`` runs the command
-with 12 jobs (``SIGNOFF_RUN_JOBS``), so that each simulation has a core of
-its own.
+The synthesized netlist's times are the check's own (its logs give the
+wall time of each run, here at three jobs). On the hold-stage netlist the
+check's workload runs gave no verdict within 20 minutes from any start, as
+in run 35, and every later run was then not run; the two figures above come
+from the check's own command for each run, repeated alone with
+``/usr/bin/time`` beside the other work of the machine (the workload run
+took 3,633 s of wall time). The final netlist thus simulates 23 to 25 times
+slower than the synthesized one, and a whole gate-level check of it takes
+about 15 hours of CPU on this machine. The sign-off configuration sets
+``patience = 4``, which leaves the workload run twice its time on a core of
+its own, and ``make signoff`` runs the command with 12 jobs
+(``SIGNOFF_RUN_JOBS``), so that each simulation has a core.
 
 6. Not Checked and Open
 =======================

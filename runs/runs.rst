@@ -56,6 +56,12 @@ synthesized netlist up to run 7 and instances of the layout after it.
    32   ECO, Vt swaps       2      109,190  13,757        +14.1   0.0     +3.2     n/a       0       release.rst
    33   sign-off, clean     2      109,190  13,757        +14.1   n/a     +3.2     n/a       0       release.rst
    34   release sign-off    2      109,190  13,757        +14.1   n/a     +3.2     n/a       0       release.rst
+   35   sign-off, clean     2      109,243  13,761        +11.3   n/a     +2.1     n/a       0       release.rst
+   36   hold stage          2      109,244  14,078        +7.4    0.0     +12.0    0         n/a     recovery.rst
+   37   hold stage          2      96,807   13,185        +8.6    0.0     +5.0     0         n/a     recovery.rst
+   38   hold repair probe   2      n/a      n/a           n/a     n/a     +5.0     n/a       n/a     recovery.rst
+   39   repeat probes       2      109,244  14,078        +7.4    0.0     +12.0    0         n/a     recovery.rst
+   40   gate-level times    2      109,244  n/a           n/a     n/a     n/a      n/a       n/a     recovery.rst
    ===  ==================  =====  =======  ============  ======  ======  =======  ========  ======  ===================
 
 Areas are the standard-cell area of the netlist or layout that the cell count
@@ -103,3 +109,12 @@ another threshold voltage and routed nothing. Run 33 is the sign-off
 command of that ``make signoff``, and run 34 the release run of the command
 (``--release``) on the same build. Their area is sign-off's, which a swap
 does not change.
+Run 35 is a second clean ``make signoff`` of the release, whose gate-level
+check timed out; its instance count is the hold stage's and its other
+figures are its sign-off's. Run 36 rebuilt the release from a clean clone
+through the hold stage, and run 37 ran the changed tree, global routing and
+hold stages on run 36's lower tree database; their area is the flow's own
+figure with taps, above sign-off's standard-cell area. Run 38 probed the
+hold repair's cells on run 37's tree database, run 39 repeated run 36's
+global routing and hold stage, and run 40 timed the gate-level runs on run
+36's netlists.

@@ -6,11 +6,11 @@
 include = "signoff/cbca.limits.toml"
 design  = "design.json"
 
-# The final netlist simulates about 25 times slower than the synthesized one:
-# the flush run took 721 s of CPU on run 36's hold-stage netlist against 29 s
-# on its synthesized netlist, and the workload run more than 20 minutes, the
-# gate-level time-out, from every start (run 40). Four times the time-outs
-# leave each run twice its measured time on a core of its own.
+# The final netlist simulates over 20 times slower than the synthesized one.
+# On run 36's hold-stage netlist the workload run took 2,271 s of CPU (100 s
+# on its synthesized netlist), beyond the 20-minute gate-level time-out, and
+# the flush run 721 s (29 s) (run 40). Four times the time-outs leave the
+# workload run twice its measured time on a core of its own.
 patience = 4
 
 [files]
