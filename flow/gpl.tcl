@@ -61,6 +61,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+# The placed-design checks of CI read this database. Unlegalized, 19 cells
+# stood within the monitor's 2 um halo (run 41).
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/4_1_gpl_legality.rpt
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
