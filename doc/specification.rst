@@ -441,7 +441,7 @@ source.
    First synthesis, run 2                    2      85,216        11,214               15,433
    Flow synthesis of the frozen RTL          2      77,119        10,480               15,393
    Hierarchical synthesis of the frozen RTL  2      85,381        11,203               15,610
-   Flow synthesis with the select copies     2      78,022        10,584               15,417
+   Flow synthesis with the select copies     2      77,282        10,496               15,417
    ========================================  =====  ============  ===================  ==========
 
 After the freeze, the macro select of the left-colour capture was copied
@@ -449,8 +449,8 @@ once for each 24-bit pixel item of each lane, 30 flip-flops in place of 6, so
 that no select bit drives more than one item's 24 bits of the 6:1 select.
 That select started the worst setup path at SS of the routed layouts of runs
 24, 28, 31 and 33 (*Release 1.0, Runs 31 to 34*, sections 1 and 3). The last
-row gives the flow's synthesis of that RTL (commit ``dfd07ed``), 903 cells
-and 103.5 um\ :sup:`2` above the frozen RTL.
+row gives the flow's synthesis of that RTL (commit ``d3a5715``), 163 cells
+and 15.9 um\ :sup:`2` above the frozen RTL.
 
 The flow synthesizes the block flat, so its netlist has no units. The split
 by unit in the table below therefore comes from a second synthesis of the

@@ -513,7 +513,7 @@ both versions. The target also runs the proof on a copy in which the select
 copy of item 2 loads the other lane's macro, and requires that proof to fail
 on the lane pixels. Both proofs run at once, each under a limit of 420 s,
 and a time-out or an unproven signal in the changed module fails the target.
-The results on the RTL of commit dfd07ed are given below.
+The results on the RTL of commit d3a5715 are given below.
 
 .. table:: Row store proof
 
@@ -525,4 +525,4 @@ The results on the RTL of commit dfd07ed are given below.
    other lane                                                      lanes' pixels
    ================================  ============================  ===================
 
-The two proofs together took 239 s with other runs on the machine.
+The two proofs together took 208 s with other runs on the machine.
