@@ -449,7 +449,7 @@ once for each 24-bit pixel item of each lane, 30 flip-flops in place of 6, so
 that no select bit drives more than one item's 24 bits of the 6:1 select.
 That select started the worst setup path at SS of the routed layouts of runs
 24, 28, 31 and 33 (*Release 1.0, Runs 31 to 34*, sections 1 and 3). The last
-row gives the flow's synthesis of that RTL (commit ``d3a5715``), 163 cells
+row gives the flow's synthesis of that RTL (commit ``e73eb0f``), 163 cells
 and 15.9 um\ :sup:`2` above the frozen RTL.
 
 The flow synthesizes the block flat, so its netlist has no units. The split

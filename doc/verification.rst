@@ -513,7 +513,7 @@ both versions. The target also runs the proof on a copy in which the select
 copy of item 2 loads the other lane's macro, and requires that proof to fail
 on the lane pixels. Both proofs run at once, each under a limit of 420 s,
 and a time-out or an unproven signal in the changed module fails the target.
-The results on the RTL of commit d3a5715 are given below.
+The results on the RTL of commit e73eb0f are given below.
 
 .. table:: Row store proof
 

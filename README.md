@@ -136,8 +136,9 @@ and 98.0% of branches (sign-off coverage check on commit 0deca85).
 
 The one change since the freeze copies the row store's colour-capture select
 per pixel item (commits 22c3dbf and e73eb0f), because its fan-out started
-the worst setup path of every routed layout since run 24. It adds 24 flops
-and about 100 um² at synthesis, and leaves the outline as it is.
+the worst setup path of every routed layout since run 24. It adds 24 flops,
+163 cells and 15.9 um² at synthesis (77,282 cells, 10,496.4 um²), and leaves
+the outline as it is.
 
 ## Open items
 
