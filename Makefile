@@ -130,7 +130,8 @@ gds: final
 	  -- bash flow/gds.sh
 
 VIEW_FILES := cbca.lef cbca.v cbca_pg.v cbca.sdc cbca_shift.sdc \
-              cbca_ss.lib cbca_tt.lib cbca_ff.lib cbca_ss.spef cbca_tt.spef cbca_ff.spef
+              cbca_ss.lib cbca_tt.lib cbca_ff.lib cbca_shift_ss.lib cbca_shift_tt.lib cbca_shift_ff.lib \
+              cbca_ss.spef cbca_tt.spef cbca_ff.spef
 
 # Hand-off views for chip integration, each timing view from a session of its own
 views: final
@@ -420,8 +421,9 @@ views-check:
 	set -o pipefail; VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK_OUT=$(VIEWS_CHECK_OUT) \
 	  openroad -exit -no_init -threads 1 scripts/check_views.tcl | tee $(VIEWS_CHECK_OUT)/check.log
 
-# The check must fail on a copy that lacks the LEF pin psel and has the TT
-# clock-to-output delay of disp_valid tripled, and must name both faults.
+# The check must fail on a copy that lacks the LEF pin psel, has the TT
+# clock-to-output delay of disp_valid tripled and that of scan_out[15] tripled
+# in the SS shift-mode model, and must name each fault.
 views-check-bad:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --out $(VIEWS_CHECK_OUT)_bad
 

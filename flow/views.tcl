@@ -31,6 +31,7 @@ foreach path [list $final_odb $func_sdc $shift_sdc $rcx_rules] {
 set view_names {
   cbca.lef cbca.v cbca_pg.v cbca.sdc cbca_shift.sdc
   cbca_ss.lib cbca_tt.lib cbca_ff.lib
+  cbca_shift_ss.lib cbca_shift_tt.lib cbca_shift_ff.lib
   cbca_ss.spef cbca_tt.spef cbca_ff.spef
 }
 file mkdir $out_dir
@@ -285,38 +286,48 @@ if {[llength $missing] > 0} {
 # write_timing_model adds the clock port's driving cell to every arc, and an
 # output load of the SDC to every clock-to-output table, which the top then
 # counts a second time (6 to 16 ps too slow at the outputs, run 24). The
-# models read a copy of the functional constraints without either.
+# models of each mode read a copy of its constraints without either.
+proc model_constraints {sdc model_sdc} {
+  set dropped_driver 0
+  set dropped_load 0
+  set kept {}
+  foreach line [split [read_text $sdc] "\n"] {
+    if {[regexp {^\s*set_driving_cell\s.*\[get_ports\s+\{clk pclk\}\]} $line]} {
+      incr dropped_driver
+      continue
+    }
+    if {[regexp {^\s*set_load\s} $line]} {
+      incr dropped_load
+      continue
+    }
+    lappend kept $line
+  }
+  if {$dropped_driver != 1 || $dropped_load != 1} {
+    error "$sdc has $dropped_driver driving cell lines for the clocks and $dropped_load output loads, not 1 of each"
+  }
+  set file [open $model_sdc w]
+  puts $file "# Written by flow/views.tcl from $sdc without the clock driving cell and the output load"
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+}
+
 set model_sdc $build_dir/views_model.sdc
-set dropped_driver 0
-set dropped_load 0
-set kept {}
-foreach line [split [read_text $func_sdc] "\n"] {
-  if {[regexp {^\s*set_driving_cell\s.*\[get_ports\s+\{clk pclk\}\]} $line]} {
-    incr dropped_driver
-    continue
-  }
-  if {[regexp {^\s*set_load\s} $line]} {
-    incr dropped_load
-    continue
-  }
-  lappend kept $line
-}
-if {$dropped_driver != 1 || $dropped_load != 1} {
-  error "$func_sdc has $dropped_driver driving cell lines for the clocks and $dropped_load output loads, not 1 of each"
-}
-set file [open $model_sdc w]
-puts $file "# Written by flow/views.tcl from $func_sdc without the clock driving cell and the output load"
-puts -nonewline $file [join $kept "\n"]
-close $file
+set shift_model_sdc $build_dir/views_model_shift.sdc
+model_constraints $func_sdc $model_sdc
+model_constraints $shift_sdc $shift_model_sdc
 
 # Each view is written in an OpenROAD session of its own, since a timing
-# model must see one corner only and the constraints of one mode only.
+# model must see one corner only and the constraints of one mode only. Each
+# model's library takes the name of its file (cbca_ss, cbca_shift_ss).
 set jobs [list \
-  [list model       ss         $model_sdc cbca_ss.lib] \
-  [list model       tt         $model_sdc cbca_tt.lib] \
-  [list model       ff         $model_sdc cbca_ff.lib] \
-  [list constraints $corners   $func_sdc  cbca.sdc] \
-  [list constraints $corners   $shift_sdc cbca_shift.sdc]]
+  [list model       ss         $model_sdc       cbca_ss.lib] \
+  [list model       tt         $model_sdc       cbca_tt.lib] \
+  [list model       ff         $model_sdc       cbca_ff.lib] \
+  [list model       ss         $shift_model_sdc cbca_shift_ss.lib] \
+  [list model       tt         $shift_model_sdc cbca_shift_tt.lib] \
+  [list model       ff         $shift_model_sdc cbca_shift_ff.lib] \
+  [list constraints $corners   $func_sdc        cbca.sdc] \
+  [list constraints $corners   $shift_sdc       cbca_shift.sdc]]
 
 set ::env(VIEWS_ODB)        $final_odb
 set ::env(VIEWS_SPEF_STEM)  [view cbca]
@@ -381,10 +392,19 @@ proc output_delays {name} {
   return $delays
 }
 
+# Models by mode and corner, keyed as their file names
+set models {}
 foreach corner $corners {
-  set name cbca_$corner.lib
+  lappend models $corner "cbca_$corner" shift_$corner "cbca_shift_$corner"
+}
+
+foreach {model library} $models {
+  set name $library.lib
   check_written $name
   set text [read_text [view $name]]
+  if {![regexp -line "^\\s*library\\s*\\(\\s*\"?$library\"?\\s*\\)" $text]} {
+    error "$name has no library $library"
+  }
   if {![regexp -line {^\s*cell\s*\(\s*"?cbca"?\s*\)} $text]} {
     error "$name has no cell cbca"
   }
@@ -393,20 +413,27 @@ foreach corner $corners {
       error "$name has no pin $port"
     }
   }
-  set delays($corner) [output_delays $name]
-  if {[dict size $delays($corner)] == 0} {
+  set delays($model) [output_delays $name]
+  if {[dict size $delays($model)] == 0} {
     error "$name has no clock-to-output arc"
   }
 }
 
-# A slower corner must give a longer clock-to-output delay on every arc.
-foreach {slow fast} {ss tt tt ff} {
-  if {[lsort [dict keys $delays($slow)]] ne [lsort [dict keys $delays($fast)]]} {
-    error "cbca_$slow.lib and cbca_$fast.lib have different clock-to-output arcs"
-  }
-  dict for {arc value} $delays($slow) {
-    if {$value <= [dict get $delays($fast) $arc]} {
-      error "clock-to-output $arc is $value ps at $slow, not above [dict get $delays($fast) $arc] ps at $fast"
+# A slower corner must give a longer clock-to-output delay on every arc, in
+# each mode.
+foreach prefix {"" shift_} {
+  foreach {slow fast} {ss tt tt ff} {
+    set slow_name cbca_$prefix$slow.lib
+    set fast_name cbca_$prefix$fast.lib
+    set slow_delays $delays($prefix$slow)
+    set fast_delays $delays($prefix$fast)
+    if {[lsort [dict keys $slow_delays]] ne [lsort [dict keys $fast_delays]]} {
+      error "$slow_name and $fast_name have different clock-to-output arcs"
+    }
+    dict for {arc value} $slow_delays {
+      if {$value <= [dict get $fast_delays $arc]} {
+        error "clock-to-output $arc is $value ps in $slow_name, not above [dict get $fast_delays $arc] ps in $fast_name"
+      }
     }
   }
 }
@@ -448,8 +475,8 @@ puts $report [format "%-26s %12d" lef_pins [llength $lef_pin_names]]
 puts $report [format "%-26s %12d" netlist_instances $logic_count]
 puts $report [format "%-26s %12d" netlist_pg_instances $all_count]
 puts $report [format "%-26s %12d" spef_nets [dict size $spef_nets]]
-foreach corner $corners {
-  puts $report [format "%-26s %22s" clock_to_output_${corner}_ps [span [dict values $delays($corner)]]]
+foreach {model library} $models {
+  puts $report [format "%-26s %22s" clock_to_output_${model}_ps [span [dict values $delays($model)]]]
 }
 foreach name $view_names {
   puts $report [format "%-26s %12d" $name [file size [view $name]]]

@@ -59,7 +59,7 @@ foreach corner $view_corners {
 # ------------------------------------------------------------------------------
 
 if {$view_kind eq "model"} {
-  write_timing_model -library_name cbca_$view_corners -cell_name cbca $view_file
+  write_timing_model -library_name [file rootname [file tail $view_file]] -cell_name cbca $view_file
 } else {
   write_sdc -no_timestamp $view_file
 }
