@@ -12,10 +12,11 @@ import subprocess
 import sys
 from pathlib import Path
 
-COPIED = ["cbca.lef", "cbca.sdc", "cbca_shift.sdc", "cbca_ss.lib", "cbca_tt.lib", "cbca_ff.lib"]
+COPIED = ["cbca.lef", "cbca.sdc", "cbca_shift.sdc", "cbca_ss.lib", "cbca_tt.lib", "cbca_ff.lib",
+          "cbca_shift_ss.lib", "cbca_shift_tt.lib", "cbca_shift_ff.lib"]
 LINKED = ["cbca.v", "cbca_pg.v", "cbca_ss.spef", "cbca_tt.spef", "cbca_ff.spef"]
 
-# The check takes about two minutes, so a run of half an hour has hung.
+# The check takes about five minutes, so a run of half an hour has hung.
 CHECK_LIMIT = 1800
 
 
@@ -62,7 +63,7 @@ def scale_delay(text, pin, factor):
     return text[:match.start()] + scaled + text[end:]
 
 
-def make_copy(source, target, pin, arc, corner, factor):
+def make_copy(source, target, pin, damages):
     if target.exists():
         shutil.rmtree(target)
     target.mkdir(parents=True)
@@ -76,8 +77,9 @@ def make_copy(source, target, pin, arc, corner, factor):
 
     lef = target / "cbca.lef"
     lef.write_text(remove_pin(lef.read_text(), pin))
-    library = target / f"cbca_{corner}.lib"
-    library.write_text(scale_delay(library.read_text(), arc, factor))
+    for view, arc, factor in damages:
+        library = target / f"cbca_{view}.lib"
+        library.write_text(scale_delay(library.read_text(), arc, factor))
 
 
 def main():
@@ -88,12 +90,17 @@ def main():
     parser.add_argument("--arc", default="disp_valid", help="output whose clock-to-output delay is scaled")
     parser.add_argument("--corner", default="tt", help="corner of the scaled model")
     parser.add_argument("--factor", default=3.0, type=float, help="delay scale")
+    parser.add_argument("--shift-arc", default="scan_out[15]", help="output scaled in a shift-mode model")
+    parser.add_argument("--shift-corner", default="ss", help="corner of the scaled shift-mode model")
     args = parser.parse_args()
 
+    shift_view = f"shift_{args.shift_corner}"
+    damages = [(args.corner, args.arc, args.factor), (shift_view, args.shift_arc, args.factor)]
     views = args.out / "views"
-    make_copy(args.views, views, args.pin, args.arc, args.corner, args.factor)
+    make_copy(args.views, views, args.pin, damages)
     print(f"views-check-bad: {views} lacks LEF pin {args.pin}, "
-          f"and cbca_{args.corner}.lib has the {args.arc} delay scaled by {args.factor:g}")
+          f"cbca_{args.corner}.lib has the {args.arc} delay scaled by {args.factor:g}, "
+          f"and cbca_{shift_view}.lib has the {args.shift_arc} delay scaled by {args.factor:g}")
 
     environment = dict(os.environ, VIEWS_DIR=str(views), VIEWS_CHECK_OUT=str(args.out / "check"))
     command = ["openroad", "-exit", "-no_init", "-threads", "1", "scripts/check_views.tcl"]
@@ -108,6 +115,7 @@ def main():
     expected = {
         "lef_pins": f"{args.pin} missing",
         f"timing_{args.corner}": f"output {args.arc} ",
+        f"timing_{shift_view}": f"output {args.shift_arc} ",
     }
     faults = []
     if run.returncode == 0:
@@ -120,7 +128,7 @@ def main():
     if faults:
         print("views-check-bad: " + "; ".join(faults))
         return 1
-    print("views-check-bad: the check failed the damaged views on both faults, as it must")
+    print("views-check-bad: the check failed the damaged views on each fault, as it must")
     return 0
 
 

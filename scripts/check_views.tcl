@@ -16,6 +16,7 @@ set handoff_dir  [file normalize [setting VIEWS_DIR build/cbca/views]]
 set out_dir      [file normalize [setting VIEWS_CHECK_OUT build/checks/views]]
 set session      [setting VIEWS_CHECK_SESSION driver]
 set corner       [setting VIEWS_CHECK_CORNER ""]
+set mode         [setting VIEWS_CHECK_MODE func]
 set script       [file normalize [info script]]
 set top_name     cbca_views_top
 set port_clock   views_port_clock
@@ -31,6 +32,12 @@ set flat_limit   900
 
 # Outline fixed at the RTL freeze (specification, section 11)
 set outline      {332.262 256.770}
+
+# Written constraints and their source, by mode
+set modes {
+  func  {cbca.sdc       constraints/func.sdc}
+  shift {cbca_shift.sdc constraints/shift.sdc}
+}
 
 # ------------------------------------------------------------------------------
 # Shared
@@ -72,6 +79,23 @@ proc faults_in {log} {
 proc quiet_run {command} {
   tee -quiet -variable log $command
   return [faults_in $log]
+}
+
+# A mode's view at a corner, named as its model: ss, shift_ss
+proc view_name {mode corner} {
+  if {$mode eq "func"} {
+    return $corner
+  }
+  return ${mode}_$corner
+}
+
+# Constraints that the check writes for a mode: top.sdc, top_shift.sdc
+proc mode_sdc {stem mode} {
+  global out_dir
+  if {$mode eq "func"} {
+    return $out_dir/$stem.sdc
+  }
+  return $out_dir/${stem}_$mode.sdc
 }
 
 proc keep_worst {figures_name key value} {
@@ -184,14 +208,15 @@ proc liberty_arcs {path} {
 }
 
 proc model_session {} {
-  global handoff_dir out_dir corner top_name tech_lef cell_lefs
-  set result [open $out_dir/model_$corner.txt w]
+  global handoff_dir out_dir corner mode top_name tech_lef cell_lefs
+  set view [view_name $mode $corner]
+  set result [open $out_dir/model_$view.txt w]
 
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
   }
-  set library $handoff_dir/cbca_$corner.lib
+  set library $handoff_dir/cbca_$view.lib
   set messages {}
   foreach command [list \
       [list read_lef $handoff_dir/cbca.lef] \
@@ -207,8 +232,8 @@ proc model_session {} {
   if {$master eq "NULL"} {
     error "cbca.lef gives no macro cbca"
   }
-  if {[llength [get_lib_cells -quiet cbca_$corner/cbca]] != 1} {
-    error "cbca_$corner.lib holds no cell cbca in a library cbca_$corner"
+  if {[llength [get_lib_cells -quiet cbca_$view/cbca]] != 1} {
+    error "cbca_$view.lib holds no cell cbca in a library cbca_$view"
   }
   set faults {}
   set ports {}
@@ -216,7 +241,7 @@ proc model_session {} {
     foreach port $objects {
       set name [get_full_name $port]
       dict set ports $name $direction
-      set lib_pin [get_lib_pins -quiet [list cbca_$corner/cbca/$name]]
+      set lib_pin [get_lib_pins -quiet [list cbca_$view/cbca/$name]]
       if {[llength [get_pins -quiet [list u_cbca/$name]]] != 1} {
         lappend faults "port $name is not joined to u_cbca"
       }
@@ -244,10 +269,10 @@ proc model_session {} {
   }
   set faults [concat $messages $faults]
   if {[llength $faults] > 0} {
-    puts $result [list item link_$corner FAIL [some $faults 3]]
+    puts $result [list item link_$view FAIL [some $faults 3]]
   } else {
-    puts $result [list item link_$corner PASS \
-      "the top links cbca_$corner and the abstract, [dict size $ports] ports, each with a Liberty pin of its direction"]
+    puts $result [list item link_$view PASS \
+      "the top links cbca_$view and the abstract, [dict size $ports] ports, each with a Liberty pin of its direction"]
   }
 
   # Arcs and figures
@@ -255,7 +280,7 @@ proc model_session {} {
     puts $result [list arc {*}$key]
   }
   puts $result [list other_arcs $other_arcs]
-  puts $result [list sdc [quiet_run [list read_sdc $out_dir/top.sdc]]]
+  puts $result [list sdc [quiet_run [list read_sdc [mode_sdc top $mode]]]]
   write_result $result [port_figures]
   puts $result done
   close $result
@@ -288,8 +313,9 @@ proc driver_loads {name} {
 }
 
 proc flat_session {} {
-  global handoff_dir out_dir corner tech_lef cell_lefs macro_lefs
-  set result [open $out_dir/flat_$corner.txt w]
+  global handoff_dir out_dir corner mode tech_lef cell_lefs macro_lefs
+  set view [view_name $mode $corner]
+  set result [open $out_dir/flat_$view.txt w]
 
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
@@ -303,9 +329,9 @@ proc flat_session {} {
   lappend messages {*}[quiet_run [list link_design cbca]]
   set instances [llength [get_cells *]]
   if {[llength $messages] > 0} {
-    puts $result [list item netlist_$corner FAIL [some $messages 3]]
+    puts $result [list item netlist_$view FAIL [some $messages 3]]
   } else {
-    puts $result [list item netlist_$corner PASS \
+    puts $result [list item netlist_$view PASS \
       "cbca.v links with the kit and macro libraries at $corner, $instances instances"]
   }
 
@@ -345,13 +371,13 @@ proc flat_session {} {
     lappend faults "unannotated drivers with a load: [some $loaded]"
   }
   if {[llength $faults] > 0} {
-    puts $result [list item spef_$corner FAIL [some $faults 3]]
+    puts $result [list item spef_$view FAIL [some $faults 3]]
   } else {
-    puts $result [list item spef_$corner PASS \
+    puts $result [list item spef_$view PASS \
       "every driver with a load annotated, [llength $drivers] drivers without a load and without parasitics"]
   }
 
-  puts $result [list sdc [quiet_run [list read_sdc $out_dir/flat.sdc]]]
+  puts $result [list sdc [quiet_run [list read_sdc [mode_sdc flat $mode]]]]
   write_result $result [port_figures]
   puts $result done
   close $result
@@ -365,6 +391,9 @@ if {$session ne "driver"} {
   source $platform_dir/liberty_suppressions.tcl
   if {$corner ni $corners} {
     error "unknown corner '$corner'"
+  }
+  if {![dict exists $modes $mode]} {
+    error "unknown mode '$mode'"
   }
   switch $session {
     model   { model_session }
@@ -387,7 +416,7 @@ proc report {verdict item text} {
   if {$verdict ne "PASS"} {
     incr failures
   }
-  puts [format "%-4s %-12s %s" $verdict $item $text]
+  puts [format "%-4s %-16s %s" $verdict $item $text]
 }
 
 # Runs one check in the global scope. The body returns {verdict text}, and an
@@ -403,7 +432,7 @@ proc check {item body} {
 }
 
 file mkdir $out_dir
-foreach name {top.v top.sdc flat.sdc views_check.rpt} {
+foreach name {top.v top.sdc flat.sdc top_shift.sdc flat_shift.sdc views_check.rpt} {
   file delete -force $out_dir/$name
 }
 puts "views: $handoff_dir"
@@ -415,6 +444,7 @@ puts "views: $handoff_dir"
 set view_names {
   cbca.lef cbca.v cbca_pg.v cbca.sdc cbca_shift.sdc
   cbca_ss.lib cbca_tt.lib cbca_ff.lib
+  cbca_shift_ss.lib cbca_shift_tt.lib cbca_shift_ff.lib
   cbca_ss.spef cbca_tt.spef cbca_ff.spef
 }
 
@@ -478,14 +508,14 @@ check ports {
 # Constraints
 # ------------------------------------------------------------------------------
 
-# What each command of cbca.sdc becomes in the flat and the top constraints.
-# write_timing_model measures without derates, uncertainty and port budgets,
-# and views.tcl drops only the clock driving cell, so the flat side keeps the
-# data drivers. The model's input search does not apply set_max_delay (its
-# rst_n and presetn arcs are plain setup checks) but does apply
-# set_false_path (they have no hold arc). The top drives nothing, because the
-# arcs already hold the data drivers. Both sides keep the output load, which
-# is the load the top is expected to present.
+# What each command of a mode's written SDC becomes in the flat and the top
+# constraints. write_timing_model measures without derates, uncertainty and
+# port budgets, and views.tcl drops only the clock driving cell, so the flat
+# side keeps the data drivers. The model's input search does not apply
+# set_max_delay (its rst_n and presetn arcs are plain setup checks) but does
+# apply set_false_path (they have no hold arc). The top drives nothing,
+# because the arcs already hold the data drivers. Both sides keep the output
+# load, which is the load the top is expected to present.
 set sdc_rules {
   current_design         {drop drop}
   create_clock           {keep keep}
@@ -501,9 +531,11 @@ set sdc_rules {
   set_false_path         {keep drop}
 }
 
-set clock_periods {}
-check sdc {
-  set text [read_text $handoff_dir/cbca.sdc]
+# Flat and top constraints of one mode, from the SDC that views.tcl wrote
+proc split_constraints {mode} {
+  global handoff_dir modes sdc_rules port_bits port_clock
+  lassign [dict get $modes $mode] written source
+  set text [read_text $handoff_dir/$written]
   regsub -all {\\\n\s*} $text " " text
   set commands {}
   foreach line [split $text "\n"] {
@@ -512,6 +544,7 @@ check sdc {
     }
     lappend commands $line
   }
+  set clock_periods {}
   set clock_ports {}
   foreach line $commands {
     if {[regexp {^create_clock\s.*-name\s+(\S+)\s.*-period\s+(\S+)\s.*\[get_ports \{?([^\}\]]+)\}?\]} $line -> clock period port]} {
@@ -551,18 +584,18 @@ check sdc {
       lappend top $line
     }
   }
-  set header "# Written by scripts/check_views.tcl from $handoff_dir/cbca.sdc"
-  write_text $out_dir/flat.sdc [join [concat [list $header] $flat $budget] "\n"]\n
-  write_text $out_dir/top.sdc [join [concat [list $header] $top $budget] "\n"]\n
+  set header "# Written by scripts/check_views.tcl from $handoff_dir/$written"
+  write_text [mode_sdc flat $mode] [join [concat [list $header] $flat $budget] "\n"]\n
+  write_text [mode_sdc top $mode] [join [concat [list $header] $top $budget] "\n"]\n
 
-  # Clock periods as the functional constraints give them
+  # Clock periods as the mode's own constraints give them
   set faults {}
-  foreach line [split [read_text constraints/func.sdc] "\n"] {
+  foreach line [split [read_text $source] "\n"] {
     if {[regexp {^\s*create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)} $line -> clock period]} {
       if {![dict exists $clock_periods $clock]} {
         lappend faults "no clock $clock"
       } elseif {abs([dict get $clock_periods $clock] - $period) > 0.001} {
-        lappend faults "$clock period [dict get $clock_periods $clock], func.sdc $period"
+        lappend faults "$clock period [dict get $clock_periods $clock], [file tail $source] $period"
       }
     }
   }
@@ -573,10 +606,17 @@ check sdc {
     lappend faults "commands without a rule: [lsort -unique $unknown]"
   }
   if {[llength $faults] > 0} {
-    list FAIL [join $faults "; "]
-  } else {
-    list PASS "clocks [join [lmap {clock period} $clock_periods {format "%s %g ps" $clock $period}] {, }] as func.sdc, flat and top constraints written"
+    return [list FAIL [join $faults "; "]]
   }
+  return [list PASS "clocks [join [lmap {clock period} $clock_periods {format "%s %g ps" $clock $period}] {, }] as [file tail $source], flat and top constraints written"]
+}
+
+check sdc {
+  split_constraints func
+}
+
+check sdc_shift {
+  split_constraints shift
 }
 
 # ------------------------------------------------------------------------------
@@ -667,40 +707,42 @@ check lef_pins {
 # Corner sessions
 # ------------------------------------------------------------------------------
 
-# Three sessions at a time, one thread each
-proc run_sessions {kind limit} {
+# One mode's three corners at a time, one thread each
+proc run_sessions {kind mode limit} {
   global corners out_dir script
   set running {}
   foreach corner $corners {
-    file delete -force $out_dir/${kind}_$corner.txt $out_dir/${kind}_$corner.log
+    set view [view_name $mode $corner]
+    file delete -force $out_dir/${kind}_$view.txt $out_dir/${kind}_$view.log
     set ::env(VIEWS_CHECK_SESSION) $kind
+    set ::env(VIEWS_CHECK_MODE)    $mode
     set ::env(VIEWS_CHECK_CORNER)  $corner
-    set log $out_dir/${kind}_$corner.log
+    set log $out_dir/${kind}_$view.log
     set command [list timeout -k 30 $limit openroad -exit -no_init -threads 1 $script >& $log]
-    lappend running [list $corner [open |$command w]]
+    lappend running [list $view [open |$command w]]
   }
   set statuses {}
   foreach session $running {
-    lassign $session corner channel
+    lassign $session view channel
     set status 0
     if {[catch {close $channel} message options]} {
       set code [dict get $options -errorcode]
       set status [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : -1}]
     }
-    dict set statuses $corner $status
+    dict set statuses $view $status
   }
   return $statuses
 }
 
 # Items, arcs, figures and constraint messages of one session
-proc read_result {kind corner statuses} {
+proc read_result {kind view statuses} {
   global out_dir
-  set path $out_dir/${kind}_$corner.txt
-  set log  $out_dir/${kind}_$corner.log
-  if {![dict exists $statuses $corner]} {
+  set path $out_dir/${kind}_$view.txt
+  set log  $out_dir/${kind}_$view.log
+  if {![dict exists $statuses $view]} {
     error "$kind session not run, for want of the top or its constraints"
   }
-  set status [dict get $statuses $corner]
+  set status [dict get $statuses $view]
   if {$status == 124 || $status == 137} {
     error "$kind session timed out, see $log"
   }
@@ -732,36 +774,45 @@ proc session_item {result name} {
   return [dict get $result items $name]
 }
 
-if {[file exists $out_dir/top.v] && [file exists $out_dir/flat.sdc]} {
-  set model_status [run_sessions model $model_limit]
-  set flat_status  [run_sessions flat $flat_limit]
-} else {
-  set model_status {}
-  set flat_status  {}
+set model_status {}
+set flat_status  {}
+foreach mode [dict keys $modes] {
+  if {[file exists $out_dir/top.v] && [file exists [mode_sdc top $mode]] && [file exists [mode_sdc flat $mode]]} {
+    set model_status [dict merge $model_status [run_sessions model $mode $model_limit]]
+    set flat_status  [dict merge $flat_status [run_sessions flat $mode $flat_limit]]
+  }
 }
 
 # ------------------------------------------------------------------------------
 # Model against flat
 # ------------------------------------------------------------------------------
 
+set views {}
+foreach mode [dict keys $modes] {
+  foreach corner $corners {
+    lappend views $mode $corner
+  }
+}
+
 set table {}
 set worst_lines {}
-foreach corner $corners {
+foreach {mode corner} $views {
+  set view  [view_name $mode $corner]
   set model {}
   set flat  {}
-  check link_$corner {
-    set model [read_result model $corner $model_status]
-    session_item $model link_$corner
+  check link_$view {
+    set model [read_result model $view $model_status]
+    session_item $model link_$view
   }
-  check netlist_$corner {
-    set flat [read_result flat $corner $flat_status]
-    session_item $flat netlist_$corner
+  check netlist_$view {
+    set flat [read_result flat $view $flat_status]
+    session_item $flat netlist_$view
   }
-  check spef_$corner {
-    session_item $flat spef_$corner
+  check spef_$view {
+    session_item $flat spef_$view
   }
 
-  check timing_$corner {
+  check timing_$view {
     if {$model eq "" || $flat eq ""} {
       error "no figures"
     }
@@ -801,7 +852,7 @@ foreach corner $corners {
       set flat_value  [expr {[dict exists $flat_figures $key] ? [dict get $flat_figures $key] : ""}]
       if {$model_value eq "" || $flat_value eq ""} {
         lappend outside "[join $key] only in the [expr {$model_value eq "" ? "flat" : "model"}]"
-        lappend table [format "%-3s %-12s %-16s %-10s %10s %10s %9s" $corner $kind $port $clock \
+        lappend table [format "%-8s %-12s %-16s %-10s %10s %10s %9s" $view $kind $port $clock \
           [expr {$model_value eq "" ? "-" : $model_value}] [expr {$flat_value eq "" ? "-" : $flat_value}] -]
         continue
       }
@@ -814,7 +865,7 @@ foreach corner $corners {
       if {abs($difference) > $tolerance} {
         lappend beyond [list [expr {abs($difference)}] [format "%s %+.1f ps" [join [lrange $key 0 1]] $difference]]
       }
-      lappend table [format "%-3s %-12s %-16s %-10s %10.3f %10.3f %+9.3f" $corner $kind $port $clock \
+      lappend table [format "%-8s %-12s %-16s %-10s %10.3f %10.3f %+9.3f" $view $kind $port $clock \
         $model_value $flat_value $difference]
     }
     foreach kind {setup hold output latency_min latency_max} {
@@ -833,7 +884,7 @@ foreach corner $corners {
     if {$worst ne ""} {
       lassign $worst difference key
       append summary [format ", worst %+.2f ps at %s" $difference [join $key]]
-      lappend worst_lines [format "%-3s %+9.3f ps  %s" $corner $difference [join $key]]
+      lappend worst_lines [format "%-8s %+9.3f ps  %s" $view $difference [join $key]]
     }
     if {[llength $faults] > 0} {
       list FAIL "$summary; [join $faults {; }]"
@@ -851,12 +902,12 @@ set report [open $out_dir/views_check.rpt w]
 puts $report "views      $handoff_dir"
 puts $report "tolerance  $tolerance ps, model less flat"
 puts $report ""
-puts $report "worst difference by corner"
+puts $report "worst difference by mode and corner"
 foreach line $worst_lines {
   puts $report "  $line"
 }
 puts $report ""
-puts $report [format "%-3s %-12s %-16s %-10s %10s %10s %9s" corner kind port clock model_ps flat_ps diff_ps]
+puts $report [format "%-8s %-12s %-16s %-10s %10s %10s %9s" view kind port clock model_ps flat_ps diff_ps]
 foreach line $table {
   puts $report $line
 }
