@@ -228,9 +228,9 @@ with ``test_mode`` at 1 is constrained.
 folder's ``views`` directory, and ``make gds`` writes the GDS. They are
 generated and not committed. ``make signoff`` builds them before the
 sign-off command. The views stage stops on any failed check, and
-``make views-check`` reads them back and compares the models' port timing
-with flat timing within 10 ps. The figures are from the views report of run
-31.
+``make views-check`` reads them back and compares each model's port timing
+with flat timing in the model's mode within 10 ps. The figures are from the
+views report of run 31.
 
 .. table:: Generated views
 
@@ -249,6 +249,8 @@ with flat timing within 10 ps. The figures are from the views report of run
                    corner
    Liberty         ``write_timing_model``, one       SS, TT, FF, function mode    every signal port, clock to output
                    session a corner                                               longer at SS than TT than FF
+   Shift Liberty   ``write_timing_model``, one       SS, TT, FF, shift mode       as the functional Liberty
+                   session a corner
    SDC             ``write_sdc``, all corners        function, shift              both clocks, clk period, case
                    loaded                                                         analysis, port budgets
    ==============  ================================  ===========================  ==================================
@@ -260,6 +262,12 @@ only the cell libraries differ between the timing views. The Liberty models
 are written under the functional constraints, less the clock driving cell. Their
 clock-to-output delays at the smallest load run from 275.6 to 773.0 ps at SS,
 202.2 to 592.4 ps at TT and 157.4 to 485.2 ps at FF.
+
+The chip times the scan ports in the shift mode with the shift-mode models
+(``cbca_shift_ss.lib``, ``cbca_shift_tt.lib`` and ``cbca_shift_ff.lib``, each
+in a library of its own name), written in the same way under the shift
+constraints. They came after release 1.0, so the views of run 31 do not
+include them.
 
 The monitor's views are committed with the block: ``views/pvt_monitor.lef``,
 ``views/pvt_monitor_ss.lib``, ``views/pvt_monitor_tt.lib``,
