@@ -286,10 +286,12 @@ if {[llength $missing] > 0} {
 # write_timing_model adds the clock port's driving cell to every arc, and an
 # output load of the SDC to every clock-to-output table, which the top then
 # counts a second time (6 to 16 ps too slow at the outputs, run 24). The
-# models of each mode read a copy of its constraints without either.
-proc model_constraints {sdc model_sdc} {
+# models of each mode read a copy of its constraints without either, and
+# with the lines of a replacement dictionary replaced.
+proc model_constraints {sdc model_sdc {replacements {}}} {
   set dropped_driver 0
   set dropped_load 0
+  set replaced 0
   set kept {}
   foreach line [split [read_text $sdc] "\n"] {
     if {[regexp {^\s*set_driving_cell\s.*\[get_ports\s+\{clk pclk\}\]} $line]} {
@@ -300,21 +302,87 @@ proc model_constraints {sdc model_sdc} {
       incr dropped_load
       continue
     }
+    if {[dict exists $replacements $line]} {
+      incr replaced
+      set line [dict get $replacements $line]
+    }
     lappend kept $line
   }
   if {$dropped_driver != 1 || $dropped_load != 1} {
     error "$sdc has $dropped_driver driving cell lines for the clocks and $dropped_load output loads, not 1 of each"
   }
+  if {$replaced != [dict size $replacements]} {
+    error "$sdc has $replaced of the [dict size $replacements] lines to replace"
+  }
+  set header "# Written by flow/views.tcl from $sdc without the clock driving cell and the output load"
+  if {$replaced > 0} {
+    append header ", $replaced lines replaced"
+  }
   set file [open $model_sdc w]
-  puts $file "# Written by flow/views.tcl from $sdc without the clock driving cell and the output load"
+  puts $file $header
   puts -nonewline $file [join $kept "\n"]
   close $file
 }
 
+# Loads of a port through its buffer tree, counted by master and pin
+proc buffered_loads {port} {
+  set block [ord::get_db_block]
+  set loads {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        dict incr loads [regsub {_ASAP7_.*$} $master {}]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $loads
+}
+
 set model_sdc $build_dir/views_model.sdc
-set shift_model_sdc $build_dir/views_model_shift.sdc
 model_constraints $func_sdc $model_sdc
-model_constraints $shift_sdc $shift_model_sdc
+
+# In the shift mode scan_en holds the clock gates' SE pins at 1, and OpenSTA
+# then passes no clock edge through a gate, so the registers behind the gates
+# and most scan ports would get no arc in the model. The shift models hold
+# the scan flops' SE pins at 1 in place of the port and leave the gates' SE
+# pins free, which lets the gated clocks through as the gates do in shift.
+# That is exact only while scan_en reaches nothing but those two kinds of pin
+# and every scan flop.
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set held_flops 0
+set other_loads {}
+dict for {load count} [buffered_loads scan_en] {
+  if {[string match SDF*/SE $load]} {
+    incr held_flops $count
+  } elseif {![string match ICG*/SE $load]} {
+    lappend other_loads $load
+  }
+}
+if {[llength $other_loads] > 0 || $held_flops != $scan_flops} {
+  error "scan_en reaches $held_flops of $scan_flops scan flops' SE pins and also {$other_loads}"
+}
+set shift_model_sdc $build_dir/views_model_shift.sdc
+model_constraints $shift_sdc $shift_model_sdc [dict create \
+  {set_case_analysis 1 [get_ports scan_en]} \
+  {set_case_analysis 1 [get_pins -of_objects [get_cells -filter {ref_name =~ SDF*}] -filter {lib_pin_name == SE}]}]
 
 # Each view is written in an OpenROAD session of its own, since a timing
 # model must see one corner only and the constraints of one mode only. Each
