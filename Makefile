@@ -422,8 +422,9 @@ views-check:
 	  openroad -exit -no_init -threads 1 scripts/check_views.tcl | tee $(VIEWS_CHECK_OUT)/check.log
 
 # The check must fail on a copy that lacks the LEF pin psel, has the TT
-# clock-to-output delay of disp_valid tripled and that of scan_out[15] tripled
-# in the SS shift-mode model, and must name each fault.
+# clock-to-output delay of disp_valid tripled, that of scan_out[15] tripled
+# in the SS shift-mode model and no arc on scan_in[3] in the FF shift-mode
+# model, and must name each fault.
 views-check-bad:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --out $(VIEWS_CHECK_OUT)_bad
 

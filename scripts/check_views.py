@@ -63,7 +63,28 @@ def scale_delay(text, pin, factor):
     return text[:match.start()] + scaled + text[end:]
 
 
-def make_copy(source, target, pin, damages):
+def remove_arcs(text, pin):
+    """Removes every timing group of one pin."""
+    match = re.search(r'^\s*pin\("%s"\)\s*\{' % re.escape(pin), text, re.M)
+    if not match:
+        raise SystemExit(f"check_views.py: no pin {pin} in the Liberty model")
+    end = group_end(text, match.start())
+    body = text[match.start():end]
+    kept = ""
+    count = 0
+    while True:
+        timing = re.search(r"^\s*timing\s*\(\s*\)\s*\{", body, re.M)
+        if not timing:
+            break
+        kept += body[:timing.start()]
+        body = body[group_end(body, timing.start()) + 1:]
+        count += 1
+    if count == 0:
+        raise SystemExit(f"check_views.py: pin {pin} has no timing arc")
+    return text[:match.start()] + kept + body + text[end:]
+
+
+def make_copy(source, target, pin, damages, unarced):
     if target.exists():
         shutil.rmtree(target)
     target.mkdir(parents=True)
@@ -80,6 +101,9 @@ def make_copy(source, target, pin, damages):
     for view, arc, factor in damages:
         library = target / f"cbca_{view}.lib"
         library.write_text(scale_delay(library.read_text(), arc, factor))
+    view, arc = unarced
+    library = target / f"cbca_{view}.lib"
+    library.write_text(remove_arcs(library.read_text(), arc))
 
 
 def main():
@@ -92,15 +116,19 @@ def main():
     parser.add_argument("--factor", default=3.0, type=float, help="delay scale")
     parser.add_argument("--shift-arc", default="scan_out[15]", help="output scaled in a shift-mode model")
     parser.add_argument("--shift-corner", default="ss", help="corner of the scaled shift-mode model")
+    parser.add_argument("--unarced", default="scan_in[3]", help="input whose arcs are removed from a shift-mode model")
+    parser.add_argument("--unarced-corner", default="ff", help="corner of the shift-mode model without them")
     args = parser.parse_args()
 
     shift_view = f"shift_{args.shift_corner}"
+    unarced_view = f"shift_{args.unarced_corner}"
     damages = [(args.corner, args.arc, args.factor), (shift_view, args.shift_arc, args.factor)]
     views = args.out / "views"
-    make_copy(args.views, views, args.pin, damages)
+    make_copy(args.views, views, args.pin, damages, (unarced_view, args.unarced))
     print(f"views-check-bad: {views} lacks LEF pin {args.pin}, "
           f"cbca_{args.corner}.lib has the {args.arc} delay scaled by {args.factor:g}, "
-          f"and cbca_{shift_view}.lib has the {args.shift_arc} delay scaled by {args.factor:g}")
+          f"cbca_{shift_view}.lib has the {args.shift_arc} delay scaled by {args.factor:g}, "
+          f"and cbca_{unarced_view}.lib has no arc on {args.unarced}")
 
     environment = dict(os.environ, VIEWS_DIR=str(views), VIEWS_CHECK_OUT=str(args.out / "check"))
     command = ["openroad", "-exit", "-no_init", "-threads", "1", "scripts/check_views.tcl"]
@@ -116,6 +144,7 @@ def main():
         "lef_pins": f"{args.pin} missing",
         f"timing_{args.corner}": f"output {args.arc} ",
         f"timing_{shift_view}": f"output {args.shift_arc} ",
+        f"timing_{unarced_view}": f"setup {args.unarced} in the model",
     }
     faults = []
     if run.returncode == 0:

@@ -39,6 +39,12 @@ set modes {
   shift {cbca_shift.sdc constraints/shift.sdc}
 }
 
+# The shift models hold the scan flops' SE pins at 1 in place of scan_en, so
+# that the clock gates pass their clocks (flow/views.tcl), and the flat side
+# of the shift mode does the same. Its scan ports must then all be timed.
+set scan_enable_line {^set_case_analysis 1 \[get_ports \{?scan_en\}?\]$}
+set scan_flop_line   {set_case_analysis 1 [get_pins -of_objects [get_cells -filter {ref_name =~ SDF*}] -filter {lib_pin_name == SE}]}
+
 # ------------------------------------------------------------------------------
 # Shared
 # ------------------------------------------------------------------------------
@@ -533,7 +539,7 @@ set sdc_rules {
 
 # Flat and top constraints of one mode, from the SDC that views.tcl wrote
 proc split_constraints {mode} {
-  global handoff_dir modes sdc_rules port_bits port_clock
+  global handoff_dir modes sdc_rules port_bits port_clock scan_enable_line scan_flop_line
   lassign [dict get $modes $mode] written source
   set text [read_text $handoff_dir/$written]
   regsub -all {\\\n\s*} $text " " text
@@ -568,7 +574,12 @@ proc split_constraints {mode} {
   set flat {}
   set top {}
   set unknown {}
+  set scan_enables 0
   foreach line $commands {
+    if {$mode eq "shift" && [regexp $scan_enable_line $line]} {
+      incr scan_enables
+      set line $scan_flop_line
+    }
     set command [lindex [regexp -inline {^\S+} $line] 0]
     if {![dict exists $sdc_rules $command]} {
       lappend unknown $command
@@ -604,6 +615,9 @@ proc split_constraints {mode} {
   }
   if {[llength $unknown] > 0} {
     lappend faults "commands without a rule: [lsort -unique $unknown]"
+  }
+  if {$mode eq "shift" && $scan_enables != 1} {
+    lappend faults "$scan_enables case analysis lines on scan_en, not 1"
   }
   if {[llength $faults] > 0} {
     return [list FAIL [join $faults "; "]]
@@ -838,6 +852,38 @@ foreach {mode corner} $views {
     }
     if {[llength $untimed] > 0} {
       lappend faults "arcs untimed in the top: [some $untimed]"
+    }
+
+    # Shift mode must time every scan port on both sides.
+    if {$mode eq "shift"} {
+      set needed {}
+      dict for {name direction} $port_bits {
+        if {[string match {scan_in\[*} $name]} {
+          lappend needed [list setup $name] [list hold $name]
+        } elseif {[string match {scan_out\[*} $name]} {
+          lappend needed [list output $name]
+        }
+      }
+      set timed {}
+      foreach side {model flat} {
+        foreach key [dict keys [set ${side}_figures]] {
+          dict set timed $side [lrange $key 0 1] 1
+        }
+      }
+      set missing {}
+      foreach need $needed {
+        foreach side {model flat} {
+          if {![dict exists $timed $side $need]} {
+            lappend missing "[join $need] in the $side"
+          }
+        }
+      }
+      if {[llength $needed] == 0} {
+        lappend faults "no scan ports"
+      }
+      if {[llength $missing] > 0} {
+        lappend faults "[llength $missing] scan port figures missing: [some $missing]"
+      }
     }
 
     set keys [lsort -unique [concat [dict keys $model_figures] [dict keys $flat_figures]]]
