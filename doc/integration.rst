@@ -266,8 +266,12 @@ clock-to-output delays at the smallest load run from 275.6 to 773.0 ps at SS,
 The chip times the scan ports in the shift mode with the shift-mode models
 (``cbca_shift_ss.lib``, ``cbca_shift_tt.lib`` and ``cbca_shift_ff.lib``, each
 in a library of its own name), written in the same way under the shift
-constraints. They came after release 1.0, so the views of run 31 do not
-include them.
+constraints. In them the scan flops' SE pins are held at 1 in place of
+``scan_en`` and the clock gates' SE pins are left free, because a gate whose
+SE pin is held passes no clock in OpenSTA and its registers would have no
+arc. ``make views-check`` requires setup and hold on every ``scan_in`` and
+clock to output on every ``scan_out`` in these models. They came after
+release 1.0, so the views of run 31 do not include them.
 
 The monitor's views are committed with the block: ``views/pvt_monitor.lef``,
 ``views/pvt_monitor_ss.lib``, ``views/pvt_monitor_tt.lib``,
