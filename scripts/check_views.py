@@ -16,7 +16,7 @@ COPIED = ["cbca.lef", "cbca.sdc", "cbca_shift.sdc", "cbca_ss.lib", "cbca_tt.lib"
           "cbca_shift_ss.lib", "cbca_shift_tt.lib", "cbca_shift_ff.lib"]
 LINKED = ["cbca.v", "cbca_pg.v", "cbca_ss.spef", "cbca_tt.spef", "cbca_ff.spef"]
 
-# The check takes about five minutes, so a run of half an hour has hung.
+# The check takes about seven minutes, so a run of half an hour has hung.
 CHECK_LIMIT = 1800
 
 
