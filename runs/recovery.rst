@@ -164,7 +164,36 @@ about 15 hours of CPU on this machine. The sign-off configuration sets
 its own, and ``make signoff`` runs the command with 12 jobs
 (``SIGNOFF_RUN_JOBS``), so that each simulation has a core.
 
-6. Not Checked and Open
+6. CI at Global Placement (Run 41)
+==================================
+
+``make check`` now stops its flow at the new stage 4_1_gpl (global
+placement, scan stitching and port buffers), which took about three
+quarters of run 36's placement stage, and runs the early sign-off and the
+placed-design checks on its database. ``.ci/run`` on a clean clone of commit
+e73eb0f, with an empty HOME, ran while the machine also routed run 37 at
+14 threads and ran run 40, so its times are upper bounds.
+
+.. code-block:: text
+
+   1_synth: done in 1531.2 s
+   4_1_gpl: done in 2741.1 s
+   PASS  placement    2 of 2 items passed, 30 s
+   PASS  exceptions   3 of 3 items passed, 192 s
+   PASS  constrained  19 of 19 items passed, 192 s
+   PASS  sdc          23 of 23 items passed, 193 s
+   FAIL monitor_halo       19 cells within 2 um of the monitor: _079044_, _119591_, place7880, _125285_, and 15 more
+   exit 2 after 4656 s
+
+The early sign-off accepted the global placement. The floorplan check
+failed on 19 cells that global placement had left within the monitor's
+halo, which legalization keeps clear, so the stage now ends with
+``detailed_placement``. On run 41's database, legalized alone, every
+placed-design check passed: the floorplan check (11 of 11 items), the Vt
+mix (7.35% SLVT, 5,673 of 77,203 cells), the scan shift through all 16
+chains (319 s) and the early sign-off (5 checks, lock included).
+
+7. Not Checked and Open
 =======================
 
 Run 36 was not routed, and no sign-off ran in this series. Run 37's routed
