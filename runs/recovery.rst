@@ -3,9 +3,9 @@
 .. Record of the area and power recovery runs
 .. ----------------------------------------------------------------------------
 
-=====================================
+======================================
 Area and Power Recovery, Runs 36 to 41
-=====================================
+======================================
 
 1. Baseline Rebuild (Run 36)
 ============================
