@@ -68,28 +68,30 @@ section 3 replaced.
 
 .. table:: Run 36 against run 37 (ps, um and um2)
 
-   ====================================  ============  ============
-   Figure                                Run 36        Run 37
-   ====================================  ============  ============
-   Scan wire between linked flops        53,466        44,476
-   Leaf crossings per clk chain          n/a           66 to 126
-   Hold endpoints under margin, tree     12,333        1,953 + 424
-   Hold buffers, tree stage              12,308        3,308
-   Hold buffers, hold stage              3,813         327
-   Hold buffers in all                   16,121        3,635
-   Clock pads                            2,951         2,951
-   Tree stage, setup SS / hold FF        +41.0 / -24.4 +40.2 / +3.3
-   Global routing, setup SS / hold FF    +49.4 / -23.7 +50.5 / -25.7
-   Hold stage, setup SS / hold FF        +7.4 / +12.0  +8.6 / +5.0
-   Instances after the hold stage        109,244       96,807
-   Cell area after the hold stage        14,078.0      13,184.6
-   ====================================  ============  ============
+   ====================================  ==============  ==============
+   Figure                                Run 36          Run 37
+   ====================================  ==============  ==============
+   Scan wire between linked flops        53,466          44,476
+   Leaf crossings per clk chain          n/a             66 to 126
+   Hold endpoints under margin, tree     12,333          1,953 + 424
+   Hold buffers, tree stage              12,308          3,308
+   Hold buffers, hold stage              3,813           327
+   Hold buffers in all                   16,121          3,635
+   Clock pads                            2,951           2,951
+   Tree stage, setup SS / hold FF        +41.0 / -24.4   +40.2 / +3.3
+   Global routing, setup SS / hold FF    +49.4 / -23.7   +50.5 / -25.7
+   Hold stage, setup SS / hold FF        +7.4 / +12.0    +8.6 / +5.0
+   Instances after the hold stage        109,244         96,807
+   Cell area after the hold stage        14,078.0        13,184.6
+   ====================================  ==============  ==============
 
 The scan wire is the Manhattan distance between linked flops, and the
 restitch removed 30 buffers that had served only old links. Areas are the
 flow's own figure (taps included), which runs above sign-off's standard-cell
-area. The worst hold path at global routing ends at a write data pin of the
-right-luma SRAM in both runs and rests on its typical-only view (estimate).
+area. The worst hold path at global routing is an input port path in run 36
+(``right_data[16]`` to ``u_input.g_stream[1].hold_rgb_q[16]``) and ends at
+a write data pin of the right-luma SRAM in run 37, where it rests on the
+SRAM's typical-only view (estimate).
 Both hold stages cost setup on the input ports, where the hold fix of a
 port path lies on the setup path as well (``left_data[5]`` to
 ``u_input.g_stream[0].hold_terms_q[40]`` at +8.6 ps in run 37).
