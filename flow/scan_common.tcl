@@ -94,3 +94,30 @@ proc remove_dead {net} {
   }
   return $removed
 }
+
+# Flops of each clock in order, cut into equal chains by the chain clocks.
+# A chain must not end on a synchronizer's first stage, whose output would
+# then reach a port, so such a flop moves to the chain's front.
+proc split_chains {ordered chain_clocks} {
+  set chains {}
+  foreach clock {clk pclk} {
+    set members [dict get $ordered $clock]
+    set count   [llength [lsearch -all $chain_clocks $clock]]
+    if {[llength $members] < $count} {
+      error "[llength $members] $clock flops for $count chains"
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set first [expr {$i * [llength $members] / $count}]
+      set last  [expr {($i + 1) * [llength $members] / $count - 1}]
+      set chain [lrange $members $first $last]
+      for {set turn 0} {[string match *meta_q* [[lindex $chain end] getName]]} {incr turn} {
+        if {$turn == [llength $chain]} {
+          error "chain $i holds only synchronizer first stages"
+        }
+        set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+      }
+      lappend chains $chain
+    }
+  }
+  return $chains
+}

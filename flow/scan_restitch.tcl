@@ -219,34 +219,7 @@ dict for {clock units} $leaves {
 # Chains
 # ------------------------------------------------------------------------------
 
-set chains {}
-foreach clock {clk pclk} {
-  set members [dict get $ordered $clock]
-  set count   [llength [lsearch -all $chain_clocks $clock]]
-  if {[llength $members] < $count} {
-    error "[llength $members] $clock flops for $count chains"
-  }
-  for {set i 0} {$i < $count} {incr i} {
-    set first [expr {$i * [llength $members] / $count}]
-    set last  [expr {($i + 1) * [llength $members] / $count - 1}]
-    set chain [lrange $members $first $last]
-    # A chain must not end on a synchronizer's first stage, whose output
-    # would then reach a port, so such a flop trades places with the one
-    # before it.
-    set end [expr {[llength $chain] - 1}]
-    while {$end > 0 && [string match *meta_q* [[lindex $chain $end] getName]]} {
-      incr end -1
-    }
-    if {[string match *meta_q* [[lindex $chain $end] getName]]} {
-      error "chain $i holds only synchronizer first stages"
-    }
-    if {$end < [llength $chain] - 1} {
-      set moved [lindex $chain $end]
-      set chain [concat [lreplace $chain $end $end] [list $moved]]
-    }
-    lappend chains $chain
-  }
-}
+set chains [split_chains $ordered $chain_clocks]
 
 # Ends before any link is cut
 set heads {}

@@ -43,28 +43,7 @@ dict for {clock entries} $flops {
 # Chains
 # ------------------------------------------------------------------------------
 
-set chains {}
-foreach clock {clk pclk} {
-  set members [dict get $ordered $clock]
-  set count   [llength [lsearch -all $chain_clocks $clock]]
-  if {[llength $members] < $count} {
-    error "[llength $members] $clock flops for $count chains"
-  }
-  for {set i 0} {$i < $count} {incr i} {
-    set first [expr {$i * [llength $members] / $count}]
-    set last  [expr {($i + 1) * [llength $members] / $count - 1}]
-    set chain [lrange $members $first $last]
-    # A chain must not end on a synchronizer's first stage, whose output
-    # would then reach a port.
-    for {set turn 0} {[string match *meta_q* [[lindex $chain end] getName]]} {incr turn} {
-      if {$turn == [llength $chain]} {
-        error "chain $i holds only synchronizer first stages"
-      }
-      set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
-    }
-    lappend chains $chain
-  }
-}
+set chains [split_chains $ordered $chain_clocks]
 
 # Links run QN to SI, so every link inverts (SDFH has only QN).
 set old_ties {}
