@@ -109,8 +109,8 @@ runs/recovery.rst.
   worst setup path in runs 24, 28, 31 and 33, has one copy for each pixel
   item of each lane (30 flops for 6), proved equal at the row store's ports
   to release 1.0 by `make row-store-proof`. The same change arms the row
-  store's assertions only after the first reset, which clears the all-ones
-  start of the register-level model.
+  store's assertions only after the first reset, so the register-level
+  model no longer stops on `colour_port_free` from an all-ones start.
 - The views stage writes shift-mode Liberty models beside the functional
   ones, checked by `make views-check`.
 - `make report-physical` counts the cells added after placement by kind.
@@ -158,6 +158,13 @@ the outline as it is.
 - The ECO's routed repair path, which adds cells and routes them, takes
   about 19 minutes a pass on this block (run 29). The release layout did
   not need it.
+- From an all-ones start the register-level model no longer stops on
+  `colour_port_free`, whose row store now arms its assertions at the first
+  reset, but it still reports assertion failures at its first edges in
+  `cbca_output` (`fifo_room`), `cbca_region_sum` (`slot_order`) and the
+  four 240-word SRAM wrappers (`address_in_range`), which read the
+  synchronized reset before it is defined. The flush run then ends with
+  BENCH PASS. These modules are not changed yet.
 - The right-luma chip-enable mutant is caught with assertions off only by
   the testbench's RTL-probe build (`make bench-probes`), which the sign-off's
   own mutant run cannot use, so the sign-off still counts it as a survivor.
