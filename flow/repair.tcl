@@ -47,18 +47,46 @@ proc repair_hold_free {margin_ps} {
   with_test_ports_free [list repair_timing -hold -hold_margin $margin_ps]
 }
 
-proc scan_inputs {} {
+# Scan inputs whose link starts at a flop on the same clock net, through any
+# hold cells already on the link. Links from a port or from another leaf
+# are left out.
+proc shared_leaf_scan_inputs {} {
   set pins {}
   foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
-    lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == SI"]
+    set si   [get_pins -of_objects $cell -filter "lib_pin_name == SI"]
+    set leaf [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
+    set net  [get_nets -of_objects $si]
+    while {1} {
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {$driver eq ""} {
+        break
+      }
+      set source [get_cells -of_objects $driver]
+      set master [get_property $source ref_name]
+      if {[string match SDF* $master]} {
+        set source_leaf [get_nets -of_objects [get_pins -of_objects $source -filter "lib_pin_name == CLK"]]
+        if {[get_full_name $source_leaf] eq [get_full_name $leaf]} {
+          lappend pins $si
+        }
+        break
+      }
+      if {![regexp {^(BUF|HB)} $master]} {
+        break
+      }
+      set net [get_nets -of_objects [get_pins -of_objects $source -filter "direction == input"]]
+    }
   }
   return $pins
 }
 
-# Hold repair with one margin for data and another for scan links, with the
-# test ports free. Data endpoints are repaired first with the scan inputs'
-# hold checks set aside for that pass alone, then every endpoint to the scan
-# margin, which only the scan links still miss.
+# Hold repair with one margin for data and another for scan links between
+# flops of one clock leaf, with the test ports free. Data endpoints are
+# repaired first with those scan inputs' hold checks set aside for that pass
+# alone, then every endpoint to the scan margin, which only those links can
+# still miss. A link from a scan_in port or across leaves takes the data
+# margin: with the scan margin, routing left the links from scan_in[0] and
+# scan_in[1] at -13.0 and -8.9 ps and a link across leaves, with 39 ps of
+# skew, at -5.9 ps at FF (run 37).
 #
 # The resizer's pruned buffer list holds no HB delay cell, since the platform
 # bars every *xp* cell, and hold repair took BUFx2 in RVT: 3,308 cells after
@@ -72,7 +100,7 @@ proc repair_hold_split {data_margin_ps scan_margin_ps} {
   set_dont_use $other_buffers
   set_opt_config -disable_buffer_pruning true
 
-  set scan_pins [scan_inputs]
+  set scan_pins [shared_leaf_scan_inputs]
   set_false_path -hold -to $scan_pins
   with_test_ports_free [list repair_timing -hold -hold_margin $data_margin_ps]
   unset_path_exceptions -hold -to $scan_pins
