@@ -18,7 +18,9 @@ source flow/repair.tcl
 # and the routed database's few misses are for the ECO.
 set hold_margin_ps    17
 
-# Scan links between neighbours on one clock leaf, as at the tree stage
+# Scan links between neighbours on one clock leaf. Their slack moved from
+# this stage's estimate to extraction by -2.9 ps at the first centile and
+# -10.1 ps at worst, and none ended under 10 ps (run 37).
 set scan_margin_ps    5
 
 # ------------------------------------------------------------------------------

@@ -84,9 +84,11 @@ proc shared_leaf_scan_inputs {} {
 # repaired first with those scan inputs' hold checks set aside for that pass
 # alone, then every endpoint to the scan margin, which only those links can
 # still miss. A link from a scan_in port or across leaves takes the data
-# margin: with the scan margin, routing left the links from scan_in[0] and
-# scan_in[1] at -13.0 and -8.9 ps and a link across leaves, with 39 ps of
-# skew, at -5.9 ps at FF (run 37).
+# margin. From the hold stage's estimate to extraction, the hold slack of
+# the 13,823 links on one leaf moved by -2.9 ps at the first centile and
+# -10.1 ps at worst, that of the 1,550 links across leaves by -10.7 and
+# -31.0 ps, and that of the 16 links from the ports by up to -64.6 ps
+# (run 37, worst over the corners).
 #
 # The resizer's pruned buffer list holds no HB delay cell, since the platform
 # bars every *xp* cell, and hold repair took BUFx2 in RVT: 3,308 cells after
