@@ -96,6 +96,61 @@ Both hold stages cost setup on the input ports, where the hold fix of a
 port path lies on the setup path as well (``left_data[5]`` to
 ``u_input.g_stream[0].hold_terms_q[40]`` at +8.6 ps in run 37).
 
+Run 37 was then routed (detailed routing in 9,391 s at 14 threads, 27,928
+violations after the first pass, none after the last) and its routed
+database extracted by the ECO stage before any repair.
+
+.. table:: Run 37 routed, extracted, before the ECO (ps)
+
+   ======  ==========  ==========
+   Corner  Setup WNS   Hold WNS
+   ======  ==========  ==========
+   SS      +10.0       -19.5
+   TT      +179.8      -13.7
+   FF      +240.4      -13.0
+   ======  ==========  ==========
+
+Setup met at every corner. The worst setup path at SS is still the colour
+select, from ``u_row_store.capture_macro_q[4]`` to
+``u_row_store.g_colour_column[6].colour_q[8]`` at +10.0 ps, since run 37
+carries the release 1.0 RTL. Hold missed on three kinds of scan link:
+
+.. code-block:: text
+
+   Startpoint: scan_in[0] (input port clocked by clk)
+   Endpoint: g_slice[1].u_cost_slice.g_item[1].item_q[11]_reg
+            -13.00   slack (VIOLATED)
+   Startpoint: g_slice[8].u_cost_slice.lower_q[127]_reg
+   Endpoint: g_slice[8].u_cost_slice.lower_q[125]_reg
+             -5.89   slack (VIOLATED)
+
+The hold slack of every scan input, worst over the corners, was compared
+between the hold stage's global-routing estimate and the extraction, by
+the kind of link.
+
+.. table:: Extracted minus estimated hold slack of scan links, run 37 (ps)
+
+   ===============  =====  ======  =====  =====  ======  =================
+   Link             Count  Median  10%    1%     Worst   Extracted minimum
+   ===============  =====  ======  =====  =====  ======  =================
+   Same leaf        13,823 -0.8    -1.5   -2.9   -10.1   +10.4
+   Across leaves    1,550  -0.4    -3.0   -10.7  -31.0   -5.9
+   From a port      16     -20.6   -40.0  -64.6  -64.6   -20.6
+   ===============  =====  ======  =====  =====  ======  =================
+
+A link between flops of one leaf moves little, as expected, and the 5 ps
+margin covers it past its first centile: none of them ended under 10 ps.
+Links across leaves move as data paths do, and the nets from the
+``scan_in`` ports, which reach the first flop of a chain wherever the unit
+order starts it, move most. From commit 42ea8ca on, only links on one leaf
+take the scan margin (13,823 of 15,389 scan inputs), and the others take
+the data margin. That change has not run yet.
+
+The ECO stage then swapped 22 cells in place (21 for hold, one for setup)
+and left -9.1 ps, so it went on to its routed repair path, which added 476
+cells and rerouted 948 nets. That pass was still routing when this record
+was written, and its result is not recorded.
+
 3. Hold Cells (Run 38)
 ======================
 
@@ -198,8 +253,9 @@ chains (319 s) and the early sign-off (5 checks, lock included).
 7. Not Checked and Open
 =======================
 
-Run 36 was not routed, and no sign-off ran in this series. Run 37's routed
-and signed-off figures, the workload's power and the correlation of the scan
-links' hold slack with extraction are not yet measured, so the 5 ps scan
-margin rests on the short, shared-leaf links alone. The pads of the tree
-stage (2,951) and the skew were not changed.
+Run 36 was not routed, and no sign-off ran in this series. Run 37's ECO
+did not finish, so its final figures, its power on the workload and its
+sign-off are not known. Run 37 carries the release 1.0 RTL, so the setup
+gain of the select copies is not measured, and it ran before the hold cells
+of section 3 and the link kinds above. The clock pads of the tree stage
+(2,951) and the skew were not changed.

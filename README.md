@@ -92,7 +92,7 @@ not yet been signed off.
 | Power at TT on the workload (estimate) | 121.8 mW | at most 118.9 mW | not measured |
 | Hold buffers, all stages | 16,121 in the rebuild (run 36) | at most 4,000 | 3,635 (run 37) |
 | Skew among registers that exchange data, SS | 71.3 ps over all `clk` flops | about 40 ps | not worked on |
-| Routed layout before the ECO | setup -10.0 ps at SS, hold -1.8 ps at FF | met at every corner | not measured |
+| Routed layout before the ECO | setup -10.0 ps at SS, hold -1.8 ps at FF | met at every corner | setup +10.0 ps at SS; hold -19.5, -13.7 and -13.0 ps at SS, TT and FF on scan links from the ports and across leaves, whose margin has changed since (run 37, release 1.0 RTL) |
 | Setup at SS at sign-off | +14.1 ps (+11.3 ps in run 35) | at least +25 ps | not measured |
 | CI | 23 min 46 s | at most 20 min | 77.6 min on a machine about 2.8 times slower and shared with other runs (run 41) |
 
@@ -152,9 +152,11 @@ the outline as it is.
   two machines is not yet known.
 - A clean `make signoff` with the new time-outs and job count has not run.
   The gate-level runs of the final netlist then take hours of CPU.
-- The 5 ps hold margin of scan links rests on their structure (neighbours on
-  one leaf, short nets), and its correlation with extraction is not yet
-  measured. The tree stage still places 2,951 clock pads.
+- The 5 ps hold margin now serves only scan links between flops of one
+  leaf, whose slack moved by at most 10.1 ps from estimate to extraction
+  (run 37). Links from the `scan_in` ports moved by up to 64.6 ps, because
+  a chain starts wherever its unit order puts it, far from its port. The
+  tree stage still places 2,951 clock pads.
 - The ECO's routed repair path, which adds cells and routes them, takes
   about 19 minutes a pass on this block (run 29). The release layout did
   not need it.
