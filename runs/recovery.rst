@@ -130,13 +130,13 @@ the kind of link.
 
 .. table:: Extracted minus estimated hold slack of scan links, run 37 (ps)
 
-   ===============  =====  ======  =====  =====  ======  =================
-   Link             Count  Median  10%    1%     Worst   Extracted minimum
-   ===============  =====  ======  =====  =====  ======  =================
-   Same leaf        13,823 -0.8    -1.5   -2.9   -10.1   +10.4
-   Across leaves    1,550  -0.4    -3.0   -10.7  -31.0   -5.9
-   From a port      16     -20.6   -40.0  -64.6  -64.6   -20.6
-   ===============  =====  ======  =====  =====  ======  =================
+   ===============  ======  ======  =====  =====  ======  =================
+   Link             Count   Median  10%    1%     Worst   Extracted minimum
+   ===============  ======  ======  =====  =====  ======  =================
+   Same leaf        13,823  -0.8    -1.5   -2.9   -10.1   +10.4
+   Across leaves    1,550   -0.4    -3.0   -10.7  -31.0   -5.9
+   From a port      16      -20.6   -40.0  -64.6  -64.6   -20.6
+   ===============  ======  ======  =====  =====  ======  =================
 
 A link between flops of one leaf moves little, as expected, and the 5 ps
 margin covers it past its first centile: none of them ended under 10 ps.
