@@ -250,6 +250,14 @@ placed-design check passed: the floorplan check (11 of 11 items), the Vt
 mix (7.35% SLVT, 5,673 of 77,203 cells), the scan shift through all 16
 chains (319 s) and the early sign-off (5 checks, lock included).
 
+A second ``.ci/run``, on a clean clone of commit f592ffc with the
+legalization in, ended ``check: all targets passed`` after 3,168 s, again
+beside run 37's routing at 14 threads (synthesis 811.8 s, global placement
+1,748.2 s). Later commits changed the stitch's chain split into a shared
+procedure; the stitch was run again on run 41's placement with it, and the
+floorplan check's chain item passed (16 chains of 1,010 or 1,011 flops on
+``clk`` and 262 on ``pclk``).
+
 7. Not Checked and Open
 =======================
 

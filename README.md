@@ -94,7 +94,7 @@ not yet been signed off.
 | Skew among registers that exchange data, SS | 71.3 ps over all `clk` flops | about 40 ps | not worked on |
 | Routed layout before the ECO | setup -10.0 ps at SS, hold -1.8 ps at FF | met at every corner | setup +10.0 ps at SS; hold -19.5, -13.7 and -13.0 ps at SS, TT and FF on scan links from the ports and across leaves, whose margin has changed since (run 37, release 1.0 RTL) |
 | Setup at SS at sign-off | +14.1 ps (+11.3 ps in run 35) | at least +25 ps | not measured |
-| CI | 23 min 46 s | at most 20 min | 77.6 min on a machine about 2.8 times slower and shared with other runs (run 41) |
+| CI | 23 min 46 s | at most 20 min | 52.8 min, passed, on a machine about 2.8 times slower per thread and shared with a routing run (run 41) |
 
 The changes so far are listed below, each with its record in
 runs/recovery.rst.
