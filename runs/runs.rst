@@ -62,6 +62,7 @@ synthesized netlist up to run 7 and instances of the layout after it.
    38   hold repair probe   2      n/a      n/a           n/a     n/a     +5.0     n/a       n/a     recovery.rst
    39   repeat probes       2      109,244  14,078        +7.4    0.0     +12.0    0         n/a     recovery.rst
    40   gate-level times    2      109,244  n/a           n/a     n/a     n/a      n/a       n/a     recovery.rst
+   41   CI, global place    2      77,203   n/a           n/a     n/a     n/a      n/a       n/a     recovery.rst
    ===  ==================  =====  =======  ============  ======  ======  =======  ========  ======  ===================
 
 Areas are the standard-cell area of the netlist or layout that the cell count
@@ -117,4 +118,5 @@ hold stages on run 36's lower tree database; their area is the flow's own
 figure with taps, above sign-off's standard-cell area. Run 38 probed the
 hold repair's cells on run 37's tree database, run 39 repeated run 36's
 global routing and hold stage, and run 40 timed the gate-level runs on run
-36's netlists.
+36's netlists. Run 41 is ``.ci/run`` with its flow stopped at global
+placement, whose cell count is the standard cells of its placement.
