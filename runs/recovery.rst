@@ -258,7 +258,36 @@ procedure; the stitch was run again on run 41's placement with it, and the
 floorplan check's chain item passed (16 chains of 1,010 or 1,011 flops on
 ``clk`` and 262 on ``pclk``).
 
-7. Not Checked and Open
+7. Shift-Mode Views (on Run 37)
+===============================
+
+The views stage now writes a shift-mode Liberty model at each corner beside
+the functional one. Written from the shift constraints as they stand, the
+models were nearly empty: ``scan_en`` holds every clock gate's test enable
+at 1, and the timer then passes no clock through the gate, so 28 of the 32
+scan ports had no arc (trial on run 36's hold-stage database at TT). The
+models' copy of the constraints therefore holds the scan flops' SE pins in
+place of the ``scan_en`` port and leaves the gates' SE pins free, as in
+shift, where every gate passes its clock. The stage stops unless
+``scan_en`` reaches only SE pins of scan flops and clock gates, and every
+scan flop. ``make views-check`` holds the flat shift timing the same way and
+requires setup and hold on every ``scan_in`` and clock to output on every
+``scan_out``.
+
+The stage ran on run 37's routed database before its ECO (not the release
+layout). ``make views-check`` passed its 30 items, and the worst difference
+of a model against flat timing was -0.57, -0.49 and -0.51 ps at SS, TT and
+FF in both modes, each on the clock to output of ``prdata[30]``. The damaged
+copy failed 13 of the 30 items, the shift faults among them::
+
+   FAIL timing_shift_ss ... 1 beyond 10.0 ps: output scan_out[15] +629.1 ps
+   FAIL timing_shift_ff ... 2 scan port figures missing: setup scan_in[3] in the model, hold scan_in[3] in the model
+
+The stage took 13 min 37 s at three sessions, and the check 6 min 13 s. At
+``THREADS=8`` the stage runs its eight sessions at once, about 22 GB. Whether
+sign-off times the gated registers in shift the same way was not compared.
+
+8. Not Checked and Open
 =======================
 
 Run 36 was not routed, and no sign-off ran in this series. Run 37's ECO

@@ -112,7 +112,8 @@ runs/recovery.rst.
   store's assertions only after the first reset, so the register-level
   model no longer stops on `colour_port_free` from an all-ones start.
 - The views stage writes shift-mode Liberty models beside the functional
-  ones, checked by `make views-check`.
+  ones, checked by `make views-check` (30 items passed on run 37's routed
+  database; not yet on a release layout).
 - `make report-physical` counts the cells added after placement by kind.
 - Global placement is a stage of its own (4_1_gpl), where CI's flow stops.
 - Global routing and the hold stage repeat byte for byte on one machine at
