@@ -114,7 +114,6 @@ runs/recovery.rst.
 - The views stage writes shift-mode Liberty models beside the functional
   ones, checked by `make views-check` (30 items passed on run 37's routed
   database; not yet on a release layout).
-- `make report-physical` counts the cells added after placement by kind.
 - Global placement is a stage of its own (4_1_gpl), where CI's flow stops.
 - Global routing and the hold stage repeat byte for byte on one machine at
   any thread count (run 39), and every stage now writes a digest of its
@@ -142,6 +141,13 @@ the worst setup path of every routed layout since run 24. It adds 24 flops,
 the outline as it is.
 
 ## Open items
+
+- Release 1.1 is not made. No layout with all the changes above has been
+  built: run 37 carries the release 1.0 RTL and ran before the delay cells
+  and the split of scan links by kind, and its ECO pass did not finish.
+- The physical report does not yet count the cells added after placement by
+  kind with their power share. The counts of hold buffers and pads in
+  runs/recovery.rst were read from the stage databases by instance name.
 
 - Clock skew over all `clk` flops is 71.3 ps at SS against the 40 ps aimed
   at, most of it in the row store's gated registers (run 33). Sign-off's
