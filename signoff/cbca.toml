@@ -156,3 +156,19 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to SDFH and the chains stitched after placement, so only the layout has them"
+
+# ------------------------------------------------------------------------------
+# Area and power of the recovery release
+# ------------------------------------------------------------------------------
+
+# Release 1.0 signed off at 13,757.4 um2 of standard cells and 121.8 mW at TT
+# on the workload, of which 92.8 mW is the macros' own. These bars take the
+# area back below what placement and a modest tree give, and a tenth off the
+# standard cells' and clock's share of power.
+[[goal]]
+figure = "cell_area_um2"
+max    = 12900
+
+[[goal]]
+figure = "power_mw"
+max    = 118.9
