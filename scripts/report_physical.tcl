@@ -4,7 +4,8 @@
 # ------------------------------------------------------------------------------
 
 # The database is the one opened by openroad -db, else REPORT_ODB. Any figure
-# that cannot be read stops the report with exit status 1.
+# that cannot be read stops the report with exit status 1. REPORT_PLACED_ODB
+# adds the cells that the flow placed after that database, by kind.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -35,6 +36,40 @@ proc line {label text} {
 # ------------------------------------------------------------------------------
 
 set sdc_path [setting REPORT_SDC constraints/func.sdc]
+
+# Inputs of the added cells, checked before anything is read
+set placed_path [setting REPORT_PLACED_ODB ""]
+if {$placed_path ne ""} {
+  if {![file readable $placed_path]} {
+    stop "no placed database at $placed_path (REPORT_PLACED_ODB)"
+  }
+  set stage_dir   [setting REPORT_STAGE_DIR [file dirname $placed_path]]
+  set stage_names [setting REPORT_STAGES "5_1_cts_lower 5_cts 6_1_grt 6_1_hold 6_2_route"]
+  if {$stage_names eq "none"} {
+    set stage_names {}
+  }
+  foreach stage $stage_names {
+    if {![file readable $stage_dir/$stage.odb]} {
+      stop "no stage database at $stage_dir/$stage.odb (REPORT_STAGES)"
+    }
+  }
+  set activity_path  [setting REPORT_ACTIVITY ""]
+  set activity_scope [setting REPORT_ACTIVITY_SCOPE cbca_tb/dut]
+  if {$activity_path eq ""} {
+    stop "no activity named for the power of the added cells (REPORT_ACTIVITY, or none)"
+  }
+  if {$activity_path ne "none"} {
+    if {![file readable $activity_path]} {
+      stop "no activity file at $activity_path (REPORT_ACTIVITY)"
+    }
+    if {![regexp {\.(vcd|saif)(\.gz)?$} $activity_path -> activity_format]} {
+      stop "$activity_path is neither VCD nor SAIF"
+    }
+    if {[setting REPORT_CORNER ss] ne "tt"} {
+      stop "the power of the added cells is taken at TT, so REPORT_CORNER must be tt"
+    }
+  }
+}
 
 if {[ord::get_db_block] eq "NULL"} {
   set odb_path [setting REPORT_ODB ""]
@@ -224,6 +259,9 @@ if {$traced == 0} {
   stop "no register clock pin traces back to a clock port"
 }
 if {!$tree} {
+  if {$placed_path ne ""} {
+    stop "the database has no clock tree, so no cell was added after placement"
+  }
   line clock_tree "none yet, so no insertion delay is reported"
   puts "REPORT DONE"
   exit 0
@@ -328,6 +366,638 @@ foreach clock [all_clocks] {
       [lindex $key 1] [llength $times] $low $high [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
       [expr {$high - $low}]]
   }
+}
+
+# ------------------------------------------------------------------------------
+# Cells added after placement
+# ------------------------------------------------------------------------------
+
+if {$placed_path eq ""} {
+  puts "REPORT DONE"
+  exit 0
+}
+
+# Instance names and masters of another stage, read beside the open database
+proc database_names {path} {
+  set database [odb::dbDatabase_create]
+  if {[catch {odb::read_db $database $path} message]} {
+    stop "read_db $path: $message"
+  }
+  set chip [$database getChip]
+  if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
+    stop "$path holds no block"
+  }
+  set names [dict create]
+  foreach inst [[$chip getBlock] getInsts] {
+    dict set names [$inst getName] [[$inst getMaster] getName]
+  }
+  odb::dbDatabase_destroy $database
+  return $names
+}
+
+set placed_names [database_names $placed_path]
+if {[dict size $placed_names] == 0} {
+  stop "$placed_path holds no instance"
+}
+
+# Added standard cells, and fill, taps and decap apart from them
+set added [dict create]
+set added_fill 0
+set added_fill_area 0.0
+set final_names [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set final_names $name 1
+  if {[dict exists $placed_names $name]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {[$master isBlock]} {
+    stop "macro $name is not in $placed_path, so that database is not this layout's"
+  }
+  if {$type eq "CORE_SPACER" || $type eq "CORE_WELLTAP" || [string match ENDCAP* $type]
+      || [string match DECAP* [$master getName]]} {
+    incr added_fill
+    set added_fill_area [expr {$added_fill_area + [um2 [$master getWidth] [$master getHeight]]}]
+    continue
+  }
+  dict set added $name $inst
+}
+set removed 0
+dict for {name master} $placed_names {
+  if {![dict exists $final_names $name]} {
+    incr removed
+  }
+}
+unset final_names
+
+# Stage of each added cell: the first stage database that holds it
+set stage_of [dict create]
+foreach stage $stage_names {
+  set names [database_names $stage_dir/$stage.odb]
+  dict for {name inst} $added {
+    if {![dict exists $stage_of $name] && [dict exists $names $name]} {
+      dict set stage_of $name $stage
+    }
+  }
+  unset names
+}
+set later [expr {[llength $stage_names] ? "later" : "unsplit"}]
+dict for {name inst} $added {
+  if {![dict exists $stage_of $name]} {
+    dict set stage_of $name $later
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Kinds by name
+# ------------------------------------------------------------------------------
+
+# Rows in print order, as {key label}
+set kinds {
+  tree_buffer      "clock buffers, tree builder"
+  tree_load        "clock dummy loads, tree builder"
+  tree_repair      "clock net repair, tree builder"
+  clock_pad        "clock pads"
+  split_leaf       "split-leaf buffers"
+  gate_copy        "clock-gate copies"
+  enable_buffer    "enable buffers, cloned clock gates"
+  hold_scan        "hold, scan link"
+  hold_inside      "hold, register to register in a unit"
+  hold_between     "hold, register to register between units"
+  hold_input       "hold, input port"
+  hold_sram        "hold, SRAM pin"
+  hold_other       "hold, other"
+  setup_rebuffer   "setup, rebuffering"
+  setup_split      "setup, load splitting"
+  setup_clone      "setup, gate cloning"
+  drive_wire       "slew and capacitance, long wires"
+  drive_load       "slew and capacitance, loads"
+  port_buffer      "port buffers"
+  other            "other"
+}
+
+# First signal pin of a cell in one direction
+proc signal_iterm {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {$direction eq "input" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# OpenROAD names its repair cells by a prefix and a number, and the flow's own
+# steps name theirs (flow/cts_lower.tcl, flow/cts.tcl, flow/repair.tcl).
+proc kind_of {inst} {
+  set name [$inst getName]
+  set rules {
+    {^clkbuf_}                            tree_buffer
+    {^clkload[0-9]+$}                     tree_load
+    {^clkpad_[0-9]+_[0-9]+$}              clock_pad
+    {^clksplit_[0-9]+$}                   split_leaf
+    {^gatecopy_[0-9]+$}                   gate_copy
+    {^se_buffer_}                         enable_buffer
+    {^hold[0-9]+$}                        hold
+    {^rebuffer[0-9]+$}                    setup_rebuffer
+    {^split[0-9]+$}                       setup_split
+    {^clone[0-9]+$}                       setup_clone
+    {^wire[0-9]+$}                        drive_wire
+    {^(load_slew|max_cap|fanout|gain)[0-9]+$} drive_load
+    {^(input|output)[0-9]+$}              port_buffer
+    {_port_buffer[0-9]*$}                 port_buffer
+  }
+  set kind other
+  foreach {pattern rule_kind} $rules {
+    if {[regexp $pattern $name]} {
+      set kind $rule_kind
+      break
+    }
+  }
+
+  # The tree builder repairs its own nets with the repair_design names.
+  if {[string match drive_* $kind]} {
+    set input [[signal_iterm $inst input] getNet]
+    if {$input ne "NULL" && [$input getSigType] eq "CLOCK"} {
+      set kind tree_repair
+    }
+  }
+  return $kind
+}
+
+# ------------------------------------------------------------------------------
+# Hold buffers by the path they fix
+# ------------------------------------------------------------------------------
+
+# Role of a pin, from its cell and name: scan (a scan flop's SI), sram,
+# register, monitor, port or logic
+proc pin_role {inst_name master pin} {
+  global sram_masters monitor_name
+  if {$inst_name eq ""} {
+    return port
+  }
+  if {[regexp {^SDF} $master] && $pin eq "SI"} {
+    return scan
+  }
+  if {[lsearch -exact $sram_masters $master] >= 0} {
+    return sram
+  }
+  if {$master eq $monitor_name} {
+    return monitor
+  }
+  if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC|ICG)} $master]} {
+    return register
+  }
+  return logic
+}
+
+# Unit of an instance: its first level of hierarchy, with the instance below
+# a generate scope (g_slice[4].u_cost_slice)
+proc unit_of {inst_name} {
+  set parts [split [string map {\\ {}} $inst_name] .]
+  if {[llength $parts] < 2} {
+    return top
+  }
+  set unit [lindex $parts 0]
+  if {[string match g_* $unit] && [llength $parts] > 2} {
+    append unit .[lindex $parts 1]
+  }
+  return $unit
+}
+
+# {role unit name} of an odb pin
+proc odb_end {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  return [list [pin_role [$inst getName] [[$inst getMaster] getName] $pin] \
+    [unit_of [$inst getName]] [$inst getName]/$pin]
+}
+
+# {role unit name} of a timing pin or port
+proc sta_end {object} {
+  set name [get_full_name $object]
+  if {![string match */* $name] && [llength [get_ports -quiet $name]]} {
+    return [list port top $name]
+  }
+  set cell [get_cells -of_objects $object]
+  return [list [pin_role [get_full_name $cell] [get_property $cell ref_name] [lindex [split $name /] end]] \
+    [unit_of [get_full_name $cell]] $name]
+}
+
+# The timing pin or port of a {role unit name}
+proc sta_object {end} {
+  lassign $end role unit name
+  return [expr {$role eq "port" ? [get_ports $name] : [get_pins $name]}]
+}
+
+proc is_hold {inst} {
+  return [regexp {^hold[0-9]+$} [$inst getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Start of a hold buffer's string: the driver before the first hold buffer,
+# or the input port, with the odb pin, as {{role unit name} iterm}
+proc string_head {inst} {
+  for {set step 0} {$step < 1000} {incr step} {
+    set net [[signal_iterm $inst input] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [list [list port top [$bterm getName]] NULL]
+        }
+      }
+      return {}
+    }
+    if {![is_hold [$driver getInst]]} {
+      return [list [odb_end $driver] $driver]
+    }
+    set inst [$driver getInst]
+  }
+  return {}
+}
+
+# Pins that a hold buffer's output reaches through further hold buffers, as
+# a list of {{role unit name} iterm}
+proc string_ends {inst} {
+  set ends {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    set net [[signal_iterm $current output] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_hold [$iterm getInst]]} {
+        lappend queue [$iterm getInst]
+      } else {
+        lappend ends [list [odb_end $iterm] $iterm]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ends [list [list port top [$bterm getName]] NULL]
+      }
+    }
+  }
+  return $ends
+}
+
+# Registers, SRAMs, monitor pins and ports that a logic pin reaches through
+# logic alone, forwards from an input or backwards from an output. Returns
+# "wide" past a cone of limit cells.
+proc cone_ends {iterm direction {limit 32}} {
+  set ends {}
+  set seen [dict create]
+  set queue [list [$iterm getInst]]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    if {[dict exists $seen $inst]} {
+      continue
+    }
+    dict set seen $inst 1
+    if {[dict size $seen] > $limit} {
+      return wide
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {$direction eq "forward" && [$pin isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set end [odb_end $load]
+          if {[lindex $end 0] eq "logic"} {
+            lappend queue [$load getInst]
+          } else {
+            lappend ends $end
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend ends [list port top [$bterm getName]]
+          }
+        }
+      } elseif {$direction eq "backward" && [$pin isInputSignal]} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+          foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+              lappend ends [list port top [$bterm getName]]
+            }
+          }
+          continue
+        }
+        set end [odb_end $driver]
+        if {[lindex $end 0] eq "logic"} {
+          lappend queue [$driver getInst]
+        } else {
+          lappend ends $end
+        }
+      }
+    }
+  }
+  return $ends
+}
+
+# Class of one start and end pair
+proc path_class {start end} {
+  lassign $start start_role start_unit
+  lassign $end end_role end_unit
+  if {$end_role eq "scan"} {
+    return hold_scan
+  }
+  if {$end_role eq "sram" || $start_role eq "sram"} {
+    return hold_sram
+  }
+  if {$start_role eq "port"} {
+    return hold_input
+  }
+  if {$start_role eq "register" && $end_role eq "register"} {
+    return [expr {$start_unit eq $end_unit ? "hold_inside" : "hold_between"}]
+  }
+  return [list hold_other "$start_role to $end_role"]
+}
+
+# Worst hold path of every endpoint. Each hold buffer takes the class of the
+# tightest of these paths through it, because a buffer on a shared net (a
+# flop driving its scan neighbour and an SRAM data pin) serves paths of more
+# than one class.
+proc worst_hold_paths {} {
+  set worst [dict create]
+  set ends 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+    incr ends
+    set buffers {}
+    foreach pin [[$path_end path] pins] {
+      if {[regexp {^(hold[0-9]+)/} [get_full_name $pin] -> buffer]} {
+        lappend buffers $buffer
+      }
+    }
+    if {[llength $buffers] == 0} {
+      continue
+    }
+    set slack [$path_end slack]
+    set class ""
+    foreach buffer [lsort -unique $buffers] {
+      if {[dict exists $worst $buffer] && [lindex [dict get $worst $buffer] 0] <= $slack} {
+        continue
+      }
+      if {$class eq ""} {
+        set class [path_class [sta_end [get_property $path_end startpoint]] [sta_end [$path_end pin]]]
+      }
+      dict set worst $buffer [list $slack $class]
+    }
+  }
+  if {$ends == 0} {
+    stop "no hold path is timed"
+  }
+  return $worst
+}
+
+
+# Class of the tightest hold path through one buffer, or "" if none is timed
+proc hold_path_class {inst} {
+  set output [get_pins [$inst getName]/[[[signal_iterm $inst output] getMTerm] getName]]
+  set path_end [lindex [find_timing_paths -through $output -path_delay min \
+    -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path_end eq ""} {
+    return ""
+  }
+  return [path_class [sta_end [get_property $path_end startpoint]] [sta_end [$path_end pin]]]
+}
+
+# Class of a hold buffer. One on no endpoint's worst path takes the class of
+# the tightest path through it. One on no timed path at all takes the one
+# class of every path from the head of its string to each pin past it, with
+# logic on either side followed to the registers, SRAMs and ports behind it.
+set hold_timed 0
+set hold_queried 0
+set hold_traced 0
+proc hold_class {inst} {
+  global worst_hold hold_timed hold_queried hold_traced
+  if {[dict exists $worst_hold [$inst getName]]} {
+    incr hold_timed
+    return [lindex [dict get $worst_hold [$inst getName]] 1]
+  }
+  set class [hold_path_class $inst]
+  if {$class ne ""} {
+    incr hold_queried
+    return $class
+  }
+  incr hold_traced
+  set head [string_head $inst]
+  if {$head eq ""} {
+    return [list hold_other "undriven input"]
+  }
+  lassign $head start start_iterm
+  set starts [list $start]
+  if {[lindex $start 0] eq "logic"} {
+    set starts [cone_ends $start_iterm backward]
+  }
+  set classes {}
+  foreach item [string_ends $inst] {
+    lassign $item end end_iterm
+    set ends [list $end]
+    if {[lindex $end 0] eq "logic"} {
+      set ends [cone_ends $end_iterm forward]
+    }
+    if {$starts eq "wide" || $ends eq "wide"} {
+      return [list hold_other "on no timed path, logic too wide to follow"]
+    }
+    foreach from $starts {
+      foreach to $ends {
+        lappend classes [path_class $from $to]
+      }
+    }
+  }
+  set classes [lsort -unique $classes]
+  if {[llength $classes] == 0} {
+    return [list hold_other "on no timed path, drives nothing"]
+  }
+  if {[llength $classes] > 1} {
+    return [list hold_other "on no timed path, ends of several classes"]
+  }
+  return [lindex $classes 0]
+}
+
+# ------------------------------------------------------------------------------
+# Classification
+# ------------------------------------------------------------------------------
+
+# Hold paths are timed with the test ports free, as in hold repair.
+source flow/repair.tcl
+set kind_of_cell [dict create]
+set others [dict create]
+with_test_ports_free {
+  set worst_hold [worst_hold_paths]
+  dict for {name inst} $added {
+    set kind [kind_of $inst]
+    if {$kind eq "hold"} {
+      lassign [hold_class $inst] kind detail
+      if {$kind eq "hold_other"} {
+        dict lappend others "hold buffer, $detail" $name
+      }
+    } elseif {$kind eq "other"} {
+      regsub -all {[0-9]+} $name N pattern
+      dict lappend others "$pattern ([[$inst getMaster] getName])" $name
+    }
+    dict set kind_of_cell $name $kind
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Power at TT
+# ------------------------------------------------------------------------------
+
+# Each cell's power from the workload's activity, read back from the file
+# that the sign-off power check leaves, with the final parasitics read above
+set power_of [dict create]
+if {$activity_path ne "none"} {
+  if {[catch {
+    if {$activity_format eq "vcd"} {
+      read_vcd -scope $activity_scope $activity_path
+    } else {
+      read_saif -scope $activity_scope $activity_path
+    }
+  } message]} {
+    stop "activity $activity_path: $message"
+  }
+  sta::redirect_string_begin
+  report_activity_annotation
+  set annotation [sta::redirect_string_end]
+  puts $annotation
+
+  set scene [sta::cmd_scene]
+  set groups [sta::design_power $scene]
+  if {[llength $groups] != 24} {
+    stop "design power gave [llength $groups] figures, not six groups of four"
+  }
+  set total_power [lindex $groups 3]
+  set macro_power [lindex $groups 19]
+  if {![string is double -strict $total_power] || $total_power <= 0} {
+    stop "design power at TT cannot be read ($total_power)"
+  }
+  foreach cell [get_cells *] {
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[dict exists $added $name]} {
+      set power [lindex [sta::instance_power $cell $scene] 3]
+      if {![string is double -strict $power]} {
+        stop "no power for $name"
+      }
+      dict set power_of $name $power
+    }
+  }
+  if {[dict size $power_of] != [dict size $added]} {
+    stop "power found for [dict size $power_of] of the [dict size $added] added cells"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Added cells by kind
+# ------------------------------------------------------------------------------
+
+foreach {kind label} $kinds {
+  set kind_count($kind) 0
+  set kind_area($kind)  0.0
+  set kind_power($kind) 0.0
+}
+set stages_seen {}
+set by_stage [dict create]
+dict for {name kind} $kind_of_cell {
+  set master [[dict get $added $name] getMaster]
+  incr kind_count($kind)
+  set kind_area($kind) [expr {$kind_area($kind) + [um2 [$master getWidth] [$master getHeight]]}]
+  if {[dict exists $power_of $name]} {
+    set kind_power($kind) [expr {$kind_power($kind) + [dict get $power_of $name]}]
+  }
+  set stage [dict get $stage_of $name]
+  if {$stage ni $stages_seen} {
+    lappend stages_seen $stage
+  }
+  dict incr by_stage "$kind $stage"
+}
+set stages_seen [lsort $stages_seen]
+
+line placed_database "$placed_path, [dict size $placed_names] instances"
+line added_cells [format "%d standard cells after placement, %d placed cells removed since" \
+  [dict size $added] $removed]
+line added_fill [format "%d fill, tap and decap cells, %.1f um2 (not counted below)" $added_fill $added_fill_area]
+if {$activity_path ne "none"} {
+  line power_tt [format "%.2f mW in all, %.2f mW in macros, from %s (scope %s)" \
+    [expr {1e3 * $total_power}] [expr {1e3 * $macro_power}] $activity_path $activity_scope]
+  line power_method "OpenSTA at TT, the activity of every annotated pin, parasitics as above; share of the whole"
+} else {
+  line power_tt "not computed (REPORT_ACTIVITY=none)"
+}
+line hold_classes [format "%d by an endpoint's worst hold path at %s, %d by their own worst, %d untimed by their strings' ends" \
+  $hold_timed [string toupper $corner] $hold_queried $hold_traced]
+
+puts [format "  %-44s %7s %10s %10s %7s" kind cells "area um2" "power mW" share]
+set sums {0 0.0 0.0}
+foreach {kind label} $kinds {
+  if {$activity_path ne "none"} {
+    set power_text [format "%10.3f %6.2f%%" [expr {1e3 * $kind_power($kind)}] [expr {100.0 * $kind_power($kind) / $total_power}]]
+  } else {
+    set power_text [format "%10s %7s" - -]
+  }
+  puts [format "  %-44s %7d %10.1f %s" $label $kind_count($kind) $kind_area($kind) $power_text]
+  lassign $sums cells cell_area cell_power
+  set sums [list [expr {$cells + $kind_count($kind)}] [expr {$cell_area + $kind_area($kind)}] \
+    [expr {$cell_power + $kind_power($kind)}]]
+}
+lassign $sums cells cell_area cell_power
+if {$activity_path ne "none"} {
+  set power_text [format "%10.3f %6.2f%%" [expr {1e3 * $cell_power}] [expr {100.0 * $cell_power / $total_power}]]
+} else {
+  set power_text [format "%10s %7s" - -]
+}
+puts [format "  %-44s %7d %10.1f %s" "all added cells" $cells $cell_area $power_text]
+if {$cells != [dict size $added]} {
+  stop "the kinds hold $cells cells, not [dict size $added]"
+}
+
+foreach key [lsort [dict keys $others]] {
+  set names [lsort -dictionary [dict get $others $key]]
+  line "  other" [format "%d x %s, such as %s" [llength $names] $key [join [lrange $names 0 2] {, }]]
+}
+
+# Counts by the stage database that first holds them
+if {[llength $stage_names]} {
+  line stages "[join $stage_names {, }] from $stage_dir, later for a cell that none holds"
+} else {
+  line stages "none read (REPORT_STAGES=none), so the cells are not split by stage"
+}
+puts [format "  %-44s %s" "by stage" [join [lmap stage $stages_seen {format %15s $stage}] ""]]
+foreach {kind label} $kinds {
+  if {$kind_count($kind) == 0} {
+    continue
+  }
+  set counts {}
+  foreach stage $stages_seen {
+    set number [expr {[dict exists $by_stage "$kind $stage"] ? [dict get $by_stage "$kind $stage"] : 0}]
+    append counts [format %15d $number]
+  }
+  puts [format "  %-44s %s" $label $counts]
 }
 
 puts "REPORT DONE"
