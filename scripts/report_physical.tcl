@@ -55,6 +55,7 @@ if {$placed_path ne ""} {
   }
   set activity_path  [setting REPORT_ACTIVITY ""]
   set activity_scope [setting REPORT_ACTIVITY_SCOPE cbca_tb/dut]
+  set min_annotated_pct 95
   if {$activity_path eq ""} {
     stop "no activity named for the power of the added cells (REPORT_ACTIVITY, or none)"
   }
@@ -882,10 +883,24 @@ if {$activity_path ne "none"} {
   } message]} {
     stop "activity $activity_path: $message"
   }
+
+  # Pins by the source of their activity, one "source count" line each
   sta::redirect_string_begin
   report_activity_annotation
   set annotation [sta::redirect_string_end]
-  puts $annotation
+  set pins_by_source [dict create]
+  foreach text_line [split [string trim $annotation] "\n"] {
+    if {![regexp {^(\S+)\s+(\d+)$} [string trim $text_line] -> source number]} {
+      stop "activity annotation: unread line \"$text_line\""
+    }
+    dict set pins_by_source $source $number
+  }
+  set all_pins [tcl::mathop::+ {*}[dict values $pins_by_source]]
+  set annotated_pins [expr {[dict exists $pins_by_source $activity_format] ? [dict get $pins_by_source $activity_format] : 0}]
+  if {$all_pins == 0 || 100.0 * $annotated_pins / $all_pins < $min_annotated_pct} {
+    stop [format "the activity covers %d of %d pins, under %s%% (scope %s?)" \
+      $annotated_pins $all_pins $min_annotated_pct $activity_scope]
+  }
 
   set scene [sta::cmd_scene]
   set groups [sta::design_power $scene]
@@ -945,7 +960,8 @@ line added_fill [format "%d fill, tap and decap cells, %.1f um2 (not counted bel
 if {$activity_path ne "none"} {
   line power_tt [format "%.2f mW in all, %.2f mW in macros, from %s (scope %s)" \
     [expr {1e3 * $total_power}] [expr {1e3 * $macro_power}] $activity_path $activity_scope]
-  line power_method "OpenSTA at TT, the activity of every annotated pin, parasitics as above; share of the whole"
+  line power_method [format "OpenSTA per instance at TT, %d of %d pins annotated (%.1f%%), parasitics as above, share of the whole" \
+    $annotated_pins $all_pins [expr {100.0 * $annotated_pins / $all_pins}]]
 } else {
   line power_tt "not computed (REPORT_ACTIVITY=none)"
 }
