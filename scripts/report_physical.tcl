@@ -463,7 +463,7 @@ set kinds {
   clock_pad        "clock pads"
   split_leaf       "split-leaf buffers"
   gate_copy        "clock-gate copies"
-  enable_buffer    "enable buffers, cloned clock gates"
+  enable_buffer    "enable buffers, clock gates"
   hold_scan        "hold, scan link"
   hold_inside      "hold, register to register in a unit"
   hold_between     "hold, register to register between units"
@@ -524,7 +524,40 @@ proc kind_of {inst} {
       set kind tree_repair
     }
   }
+
+  # Repair buffers on a clock gate's enable or test-enable net are enable
+  # buffers. Most come from the lower tree stage, whose gate copies load
+  # those nets.
+  if {[string match drive_* $kind] && [drives_gate_enable $inst]} {
+    set kind enable_buffer
+  }
   return $kind
+}
+
+# Whether a repair buffer reaches a clock gate's ENA or SE pin, through
+# further repair buffers
+proc drives_gate_enable {inst} {
+  set queue [list $inst]
+  for {set step 0} {$step < 64 && [llength $queue]} {incr step} {
+    set queue [lassign $queue current]
+    set net [[signal_iterm $current output] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match ICG* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] in {ENA SE}} {
+        return 1
+      }
+      if {[regexp {^(wire|load_slew|max_cap|fanout)[0-9]+$} [$load getName]]} {
+        lappend queue $load
+      }
+    }
+  }
+  return 0
 }
 
 # ------------------------------------------------------------------------------
