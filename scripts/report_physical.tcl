@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # report_physical.tcl
-# Area, outline, cell and clock tree report
+# Area, outline, cell, clock tree and added-cell report
 # ------------------------------------------------------------------------------
 
 # The database is the one opened by openroad -db, else REPORT_ODB. Any figure
@@ -44,7 +44,7 @@ if {$placed_path ne ""} {
     stop "no placed database at $placed_path (REPORT_PLACED_ODB)"
   }
   set stage_dir   [setting REPORT_STAGE_DIR [file dirname $placed_path]]
-  set stage_names [setting REPORT_STAGES "5_1_cts_lower 5_cts 6_1_grt 6_1_hold 6_2_route"]
+  set stage_names [setting REPORT_STAGES "5_1_cts_lower 5_cts 6_1_grt 6_1_hold 6_2_route 6_3_eco"]
   if {$stage_names eq "none"} {
     set stage_names {}
   }
@@ -53,22 +53,73 @@ if {$placed_path ne ""} {
       stop "no stage database at $stage_dir/$stage.odb (REPORT_STAGES)"
     }
   }
-  set activity_path  [setting REPORT_ACTIVITY ""]
-  set activity_scope [setting REPORT_ACTIVITY_SCOPE cbca_tb/dut]
-  set min_annotated_pct 95
-  if {$activity_path eq ""} {
-    stop "no activity named for the power of the added cells (REPORT_ACTIVITY, or none)"
+  set power_path [setting REPORT_POWER ""]
+  if {$power_path eq ""} {
+    stop "no power file named for the added cells (REPORT_POWER, or none)"
   }
-  if {$activity_path ne "none"} {
-    if {![file readable $activity_path]} {
-      stop "no activity file at $activity_path (REPORT_ACTIVITY)"
+  if {$power_path ne "none"} {
+    if {![file readable $power_path]} {
+      stop "no power file at $power_path (REPORT_POWER)"
     }
-    if {![regexp {\.(vcd|saif)(\.gz)?$} $activity_path -> activity_format]} {
-      stop "$activity_path is neither VCD nor SAIF"
+    set figures_path [setting REPORT_FIGURES [file dirname [file dirname $power_path]]/report.json]
+    if {![file readable $figures_path]} {
+      stop "no sign-off figures at $figures_path (REPORT_FIGURES)"
     }
-    if {[setting REPORT_CORNER ss] ne "tt"} {
-      stop "the power of the added cells is taken at TT, so REPORT_CORNER must be tt"
+  }
+}
+
+# Cell and power in mW of each instance, from the table that the sign-off
+# power check leaves, which gives watts. It is read before the databases,
+# so that a damaged table stops the report at once.
+proc read_power_table {path} {
+  set file [open $path]
+  set header [split [gets $file] \t]
+  foreach column {instance cell total_w} {
+    set index($column) [lsearch -exact $header $column]
+    if {$index($column) < 0} {
+      close $file
+      stop "$path has no column $column in its header \"[join $header { }]\""
     }
+  }
+  set table [dict create]
+  set number 1
+  while {[gets $file text] >= 0} {
+    incr number
+    set fields [split $text \t]
+    set name  [string map {\\ {}} [lindex $fields $index(instance)]]
+    set power [lindex $fields $index(total_w)]
+    if {[llength $fields] != [llength $header] || $name eq "" || ![string is double -strict $power]} {
+      close $file
+      stop "$path line $number cannot be read: \"$text\""
+    }
+    if {[dict exists $table $name]} {
+      close $file
+      stop "$path names $name twice (line $number)"
+    }
+    dict set table $name [list [lindex $fields $index(cell)] [expr {1e3 * $power}]]
+  }
+  close $file
+  return $table
+}
+
+# A figure of the sign-off run, from the list at the top of its report.json
+proc signoff_figure {path name} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp "\"$name\": (\[-+0-9.eE\]+)\[,\n\]" $text -> value] || ![string is double -strict $value]} {
+    stop "$path gives no figure $name"
+  }
+  return $value
+}
+
+if {$placed_path ne "" && $power_path ne "none"} {
+  set power_table [read_power_table $power_path]
+  set total_power [signoff_figure $figures_path power_mw]
+  set macro_power [signoff_figure $figures_path macro_power_mw]
+  set cell_power  [expr {$total_power - $macro_power}]
+  if {$cell_power <= 0} {
+    stop "$figures_path gives $total_power mW in all and $macro_power mW in macros"
   }
 }
 
@@ -405,14 +456,18 @@ if {[dict size $placed_names] == 0} {
 set added [dict create]
 set added_fill 0
 set added_fill_area 0.0
+set macro_keys [dict create]
 set final_names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set master [$inst getMaster]
   dict set final_names $name 1
+  if {[$master isBlock]} {
+    dict set macro_keys [string map {\\ {}} $name] 1
+  }
   if {[dict exists $placed_names $name]} {
     continue
   }
-  set master [$inst getMaster]
   set type [$master getType]
   if {[$master isBlock]} {
     stop "macro $name is not in $placed_path, so that database is not this layout's"
@@ -432,6 +487,39 @@ dict for {name master} $placed_names {
   }
 }
 unset final_names
+
+# Power of the added cells. Every instance must have its row, and the rows of
+# the standard cells must add up to the run's figures, whose macro power also
+# holds what the sign-off configuration adds to the macros' Liberty power.
+if {$power_path ne "none"} {
+  set power_of [dict create]
+  dict for {name inst} $added {
+    set key [string map {\\ {}} $name]
+    if {![dict exists $power_table $key]} {
+      stop "$power_path has no row for the added cell $name"
+    }
+    lassign [dict get $power_table $key] cell power
+    if {$cell ne [[$inst getMaster] getName]} {
+      stop "$power_path gives $name as $cell, the database as [[$inst getMaster] getName]"
+    }
+    dict set power_of $name $power
+  }
+  set instances [llength [$block getInsts]]
+  if {[dict size $power_table] != $instances} {
+    stop "$power_path has [dict size $power_table] rows for the database's $instances instances"
+  }
+  set table_cells 0.0
+  dict for {key row} $power_table {
+    if {![dict exists $macro_keys $key]} {
+      set table_cells [expr {$table_cells + [lindex $row 1]}]
+    }
+  }
+  if {abs($table_cells - $cell_power) > 0.01} {
+    stop [format "the standard cells of %s give %.3f mW, the figures of %s %.3f mW" \
+      $power_path $table_cells $figures_path $cell_power]
+  }
+  unset power_table
+}
 
 # Stage of each added cell: the first stage database that holds it
 set stage_of [dict create]
@@ -617,12 +705,6 @@ proc sta_end {object} {
   set cell [get_cells -of_objects $object]
   return [list [pin_role [get_full_name $cell] [get_property $cell ref_name] [lindex [split $name /] end]] \
     [unit_of [get_full_name $cell]] $name]
-}
-
-# The timing pin or port of a {role unit name}
-proc sta_object {end} {
-  lassign $end role unit name
-  return [expr {$role eq "port" ? [get_ports $name] : [get_pins $name]}]
 }
 
 proc is_hold {inst} {
@@ -900,67 +982,6 @@ with_test_ports_free {
 }
 
 # ------------------------------------------------------------------------------
-# Power at TT
-# ------------------------------------------------------------------------------
-
-# Each cell's power from the workload's activity, read back from the file
-# that the sign-off power check leaves, with the final parasitics read above
-set power_of [dict create]
-if {$activity_path ne "none"} {
-  if {[catch {
-    if {$activity_format eq "vcd"} {
-      read_vcd -scope $activity_scope $activity_path
-    } else {
-      read_saif -scope $activity_scope $activity_path
-    }
-  } message]} {
-    stop "activity $activity_path: $message"
-  }
-
-  # Pins by the source of their activity, one "source count" line each
-  sta::redirect_string_begin
-  report_activity_annotation
-  set annotation [sta::redirect_string_end]
-  set pins_by_source [dict create]
-  foreach text_line [split [string trim $annotation] "\n"] {
-    if {![regexp {^(\S+)\s+(\d+)$} [string trim $text_line] -> source number]} {
-      stop "activity annotation: unread line \"$text_line\""
-    }
-    dict set pins_by_source $source $number
-  }
-  set all_pins [tcl::mathop::+ {*}[dict values $pins_by_source]]
-  set annotated_pins [expr {[dict exists $pins_by_source $activity_format] ? [dict get $pins_by_source $activity_format] : 0}]
-  if {$all_pins == 0 || 100.0 * $annotated_pins / $all_pins < $min_annotated_pct} {
-    stop [format "the activity covers %d of %d pins, under %s%% (scope %s?)" \
-      $annotated_pins $all_pins $min_annotated_pct $activity_scope]
-  }
-
-  set scene [sta::cmd_scene]
-  set groups [sta::design_power $scene]
-  if {[llength $groups] != 24} {
-    stop "design power gave [llength $groups] figures, not six groups of four"
-  }
-  set total_power [lindex $groups 3]
-  set macro_power [lindex $groups 19]
-  if {![string is double -strict $total_power] || $total_power <= 0} {
-    stop "design power at TT cannot be read ($total_power)"
-  }
-  foreach cell [get_cells *] {
-    set name [[sta::sta_to_db_inst $cell] getName]
-    if {[dict exists $added $name]} {
-      set power [lindex [sta::instance_power $cell $scene] 3]
-      if {![string is double -strict $power]} {
-        stop "no power for $name"
-      }
-      dict set power_of $name $power
-    }
-  }
-  if {[dict size $power_of] != [dict size $added]} {
-    stop "power found for [dict size $power_of] of the [dict size $added] added cells"
-  }
-}
-
-# ------------------------------------------------------------------------------
 # Added cells by kind
 # ------------------------------------------------------------------------------
 
@@ -975,7 +996,7 @@ dict for {name kind} $kind_of_cell {
   set master [[dict get $added $name] getMaster]
   incr kind_count($kind)
   set kind_area($kind) [expr {$kind_area($kind) + [um2 [$master getWidth] [$master getHeight]]}]
-  if {[dict exists $power_of $name]} {
+  if {$power_path ne "none"} {
     set kind_power($kind) [expr {$kind_power($kind) + [dict get $power_of $name]}]
   }
   set stage [dict get $stage_of $name]
@@ -990,37 +1011,37 @@ line placed_database "$placed_path, [dict size $placed_names] instances"
 line added_cells [format "%d standard cells after placement, %d placed cells removed since" \
   [dict size $added] $removed]
 line added_fill [format "%d fill, tap and decap cells, %.1f um2 (not counted below)" $added_fill $added_fill_area]
-if {$activity_path ne "none"} {
-  line power_tt [format "%.2f mW in all, %.2f mW in macros, from %s (scope %s)" \
-    [expr {1e3 * $total_power}] [expr {1e3 * $macro_power}] $activity_path $activity_scope]
-  line power_method [format "OpenSTA per instance at TT, %d of %d pins annotated (%.1f%%), parasitics as above, share of the whole" \
-    $annotated_pins $all_pins [expr {100.0 * $annotated_pins / $all_pins}]]
+if {$power_path ne "none"} {
+  line power_tt [format "%.2f mW in all, %.2f mW in macros, %.2f mW in standard cells (%s)" \
+    $total_power $macro_power $cell_power $figures_path]
+  line power_cells "each added cell's row of $power_path, summed by kind"
 } else {
-  line power_tt "not computed (REPORT_ACTIVITY=none)"
+  line power_tt "not given (REPORT_POWER=none)"
 }
 line hold_classes [format "%d by an endpoint's worst hold path at %s, %d by their own worst, %d untimed by their strings' ends" \
   $hold_timed [string toupper $corner] $hold_queried $hold_traced]
 
-puts [format "  %-44s %7s %10s %10s %7s" kind cells "area um2" "power mW" share]
-set sums {0 0.0 0.0}
-foreach {kind label} $kinds {
-  if {$activity_path ne "none"} {
-    set power_text [format "%10.3f %6.2f%%" [expr {1e3 * $kind_power($kind)}] [expr {100.0 * $kind_power($kind) / $total_power}]]
-  } else {
-    set power_text [format "%10s %7s" - -]
+# Power, share of all and share of the standard cells, or dashes
+proc power_text {power} {
+  global power_path total_power cell_power
+  if {$power_path eq "none"} {
+    return [format "%10s %9s %9s" - - -]
   }
-  puts [format "  %-44s %7d %10.1f %s" $label $kind_count($kind) $kind_area($kind) $power_text]
-  lassign $sums cells cell_area cell_power
-  set sums [list [expr {$cells + $kind_count($kind)}] [expr {$cell_area + $kind_area($kind)}] \
-    [expr {$cell_power + $kind_power($kind)}]]
+  return [format "%10.3f %8.2f%% %8.2f%%" $power [expr {100.0 * $power / $total_power}] \
+    [expr {100.0 * $power / $cell_power}]]
 }
-lassign $sums cells cell_area cell_power
-if {$activity_path ne "none"} {
-  set power_text [format "%10.3f %6.2f%%" [expr {1e3 * $cell_power}] [expr {100.0 * $cell_power / $total_power}]]
-} else {
-  set power_text [format "%10s %7s" - -]
+
+puts [format "  %-44s %7s %10s %10s %9s %9s" kind cells "area um2" "power mW" "of all" "of cells"]
+set cells 0
+set cells_area 0.0
+set cells_power 0.0
+foreach {kind label} $kinds {
+  puts [format "  %-44s %7d %10.1f %s" $label $kind_count($kind) $kind_area($kind) [power_text $kind_power($kind)]]
+  incr cells $kind_count($kind)
+  set cells_area  [expr {$cells_area + $kind_area($kind)}]
+  set cells_power [expr {$cells_power + $kind_power($kind)}]
 }
-puts [format "  %-44s %7d %10.1f %s" "all added cells" $cells $cell_area $power_text]
+puts [format "  %-44s %7d %10.1f %s" "all added cells" $cells $cells_area [power_text $cells_power]]
 if {$cells != [dict size $added]} {
   stop "the kinds hold $cells cells, not [dict size $added]"
 }
