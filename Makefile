@@ -205,7 +205,7 @@ signoff: gds views
 	set -o pipefail; mkdir -p $(dir $(SIGNOFF_OUT)); \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT).log || failed="$$failed signoff"; \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).log || failed="$$failed signoff-verdict"; \
-	for target in floorplan-final vt-mix-final scan-chains xprop monitor-ir report-physical monitor-report bench-probes apb-proof row-store-proof views-check views-check-bad; do \
+	for target in floorplan-final vt-mix-final scan-chains xprop monitor-ir report-physical report-physical-bad monitor-report bench-probes apb-proof row-store-proof views-check views-check-bad; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -326,7 +326,7 @@ row-store-proof:
 	grep 'Unproven .* \\lane_pixel_gold' $$wrong/proof.log | head -3; \
 	echo "row-store-proof: the row store equals release 1.0 at its ports, and the wrong copy is seen to differ"
 
-.PHONY: floorplan-check floorplan-check-bad xprop vt-mix floorplan-final vt-mix-final monitor-ir report-physical monitor-report \
+.PHONY: floorplan-check floorplan-check-bad xprop vt-mix floorplan-final vt-mix-final monitor-ir report-physical report-physical-bad monitor-report \
   scan-chains scan-chains-placed
 
 floorplan-check: $(PLACED_TARGET)
@@ -389,12 +389,58 @@ scan-chains-placed: $(PLACED_TARGET)
 monitor-ir:
 	$(PYTHON) scripts/check_monitor_ir.py --ir $(SIGNOFF_OUT)/ir
 
+# The third session counts the cells added after placement by kind, with
+# their power at TT on the workload from the sign-off power check's table.
+REPORT_STAGES  ?= 5_1_cts_lower 5_cts 6_1_grt 6_1_hold 6_2_route 6_3_eco
+REPORT_POWER   ?= $(SIGNOFF_OUT)/power/instances.tsv
+REPORT_FIGURES ?= $(SIGNOFF_OUT)/report.json
+REPORT_CELLS   := REPORT_ODB=$(FLOW_DIR)/6_final.odb REPORT_SPEF=$(FLOW_DIR)/6_final.spef REPORT_CORNER=tt \
+                  REPORT_PLACED_ODB=$(FLOW_DIR)/4_place.odb REPORT_STAGES="$(REPORT_STAGES)"
+
 report-physical:
 	mkdir -p build/checks
 	set -o pipefail; REPORT_ODB=$(FLOW_DIR)/6_final.odb REPORT_SPEF=$(FLOW_DIR)/6_final.spef \
 	  openroad -exit -no_init scripts/report_physical.tcl | tee build/checks/physical.rpt
 	set -o pipefail; REPORT_ODB=$(FLOW_DIR)/6_final.odb REPORT_SPEF=$(FLOW_DIR)/6_final.spef REPORT_CORNER=ff \
 	  openroad -exit -no_init scripts/report_physical.tcl | tee build/checks/physical_ff.rpt
+	set -o pipefail; $(REPORT_CELLS) REPORT_POWER=$(REPORT_POWER) REPORT_FIGURES=$(REPORT_FIGURES) \
+	  openroad -exit -no_init -threads $(THREADS) scripts/report_physical.tcl | tee build/checks/physical_cells.rpt
+
+# The added cells' report must stop on a missing placed database or power
+# table, on a power figure that it cannot read in the table or in the run's
+# figures, on a table without its power column and on an added cell without
+# a row. Each damaged file is a copy of the real one, and each run must stop
+# with the message of its own fault.
+PHYSICAL_BAD_DIR := build/checks/physical_bad
+
+report-physical-bad:
+	rm -rf $(PHYSICAL_BAD_DIR) && mkdir -p $(PHYSICAL_BAD_DIR)
+	@test -f $(REPORT_POWER) -a -f $(REPORT_FIGURES) || \
+	  { echo "report-physical-bad: no power table $(REPORT_POWER) or figures $(REPORT_FIGURES) to damage"; exit 1; }
+	awk -F '\t' -v OFS='\t' 'NR == 1 { for (i = 1; i <= NF; i++) if ($$i == "total_w") column = i } \
+	  NR == 2 { $$column = "n/a" } { print }' $(REPORT_POWER) > $(PHYSICAL_BAD_DIR)/figure.tsv
+	sed -e '1s/\ttotal_w/\ttotal_mw/' $(REPORT_POWER) > $(PHYSICAL_BAD_DIR)/column.tsv
+	awk -F '\t' '$$1 !~ /^hold[0-9]+$$/' $(REPORT_POWER) > $(PHYSICAL_BAD_DIR)/row.tsv
+	sed -e 's/"power_mw": [-+0-9.eE]*,/"power_mw": null,/' $(REPORT_FIGURES) > $(PHYSICAL_BAD_DIR)/total.json
+	@for fault in placed power figure column row total; do \
+	  placed=$(FLOW_DIR)/4_place.odb; power=$(REPORT_POWER); figures=$(REPORT_FIGURES); \
+	  case $$fault in \
+	    placed) placed=$(PHYSICAL_BAD_DIR)/missing_4_place.odb; expect="no placed database at $$placed" ;; \
+	    power)  power=$(PHYSICAL_BAD_DIR)/missing_instances.tsv; expect="no power file at $$power" ;; \
+	    figure) power=$(PHYSICAL_BAD_DIR)/figure.tsv; expect="$$power line 2 cannot be read" ;; \
+	    column) power=$(PHYSICAL_BAD_DIR)/column.tsv; expect="$$power has no column total_w" ;; \
+	    row)    power=$(PHYSICAL_BAD_DIR)/row.tsv; expect="$$power has no row for the added cell hold" ;; \
+	    total)  figures=$(PHYSICAL_BAD_DIR)/total.json; expect="$$figures gives no figure power_mw" ;; \
+	  esac; \
+	  if $(REPORT_CELLS) REPORT_PLACED_ODB=$$placed REPORT_POWER=$$power REPORT_FIGURES=$$figures \
+	    openroad -exit -no_init -threads $(THREADS) scripts/report_physical.tcl > $(PHYSICAL_BAD_DIR)/$$fault.log 2>&1; then \
+	    echo "report-physical-bad: the report passed with the $$fault fault"; exit 1; \
+	  fi; \
+	  grep "^REPORT FAIL: " $(PHYSICAL_BAD_DIR)/$$fault.log | grep -qF "$$expect" || \
+	    { tail -3 $(PHYSICAL_BAD_DIR)/$$fault.log; echo "report-physical-bad: the report failed, but not on the $$fault fault"; exit 1; }; \
+	  echo "$$fault: $$(grep '^REPORT FAIL: ' $(PHYSICAL_BAD_DIR)/$$fault.log | cut -c1-160)"; \
+	done
+	@echo "report-physical-bad: the report stopped on each fault with its message, as it must"
 
 # Slack at the monitor's pins, one session for each mode and corner
 monitor-report:
