@@ -83,12 +83,12 @@ place: gpl
 
 cts-lower: place
 	@$(STAGE) 5_1_cts_lower --prev 4_place --out $(FLOW_DIR)/5_1_cts_lower.odb \
-	  --inputs flow/cts_lower.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  --inputs flow/cts_lower.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/cts_lower.tcl
 
 cts: cts-lower
 	@$(STAGE) 5_cts --prev 5_1_cts_lower --out $(FLOW_DIR)/5_cts.odb \
-	  --inputs flow/cts.tcl flow/scan_restitch.tcl flow/scan_common.tcl flow/report.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  --inputs flow/cts.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/scan_common.tcl flow/report.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/cts.tcl
 
 grt: cts

@@ -6,6 +6,7 @@
 source flow/common.tcl
 source flow/report.tcl
 source flow/repair.tcl
+source flow/clock_balance.tcl
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -13,6 +14,9 @@ source flow/repair.tcl
 
 set pad_buffer        BUFx2_ASAP7_75t_$primary
 set tree_buffer       BUFx12_ASAP7_75t_$primary
+set leaf_masters      [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f} {string cat BUFx $size _ASAP7_75t_$primary}]
+set gate_masters      [lmap size {1 2 3 4 5} {string cat ICGx $size _ASAP7_75t_$primary}]
+set leaf_slew_ps      60
 set pad_step_ps       30
 set target_share      0.9
 set setup_margin_ps   40
@@ -148,26 +152,18 @@ proc pad_point {pins} {
 
 # Pads each group towards the target, a buffer at a time, with the delay of
 # one pad taken as step. The target is the arrival that all but the latest
-# tenth of the registers reach, so that a few late groups do not set the
-# insertion delay of the whole tree. Returns the delay that the pads gave.
+# tenth of the registers reach before the first round, so that a few late
+# groups do not set the insertion delay of the whole tree. It is kept for
+# the later rounds: taken afresh, it rose with the pads of each round, from
+# 453.5 to 466.5 ps over three rounds (run 37). Returns the delay that the
+# pads gave.
 proc pad_groups {round step} {
-  global report_dir target_share
+  global report_dir target_share pad_target
   set before [group_arrivals]
-  set weighted {}
-  foreach entry $before {
-    lassign $entry key pins arrival registers
-    lappend weighted [list $arrival $registers]
+  if {$round == 1} {
+    set pad_target [share_arrival [lmap entry $before {lrange $entry 2 3}] $target_share]
   }
-  set weighted [lsort -real -index 0 $weighted]
-  set total [tcl::mathop::+ {*}[lmap entry $weighted {lindex $entry 1}]]
-  set seen 0
-  foreach entry $weighted {
-    lassign $entry latest count
-    incr seen $count
-    if {$seen >= $target_share * $total} {
-      break
-    }
-  }
+  set latest $pad_target
   set report [open $report_dir/5_cts_pads_$round.rpt w]
   set added 0
   set padded {}
@@ -272,7 +268,7 @@ proc split_long_leaves {max_span_um} {
 }
 
 # ------------------------------------------------------------------------------
-# Pads
+# Long leaves and clone enables
 # ------------------------------------------------------------------------------
 
 set_propagated_clock [all_clocks]
@@ -286,6 +282,32 @@ split_long_leaves $max_leaf_span_um
 buffer_clone_enables $buffer_cell
 detailed_placement
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Leaf sizes
+# ------------------------------------------------------------------------------
+
+# The builder gives every level the one buffer size, so a leaf's delay
+# follows its load: a gate with one register gave its register 25 ps and
+# one with 16 gave 45 ps, and the gates' clock pins came 363 to 398 ps from
+# the tenth to the ninetieth centile (run 36's tree, SS). Before any pad, the
+# buffers one level above the leaves, the leaf buffers and the gates are
+# sized in that order so that each one's registers come near the pads'
+# target: an early one is made weaker, a late one stronger. On run 36's
+# tree this took the pads from 2,938 to 1,811 (run 43).
+lassign [clock_leaves] leaf_buffers leaf_gates
+set target [share_arrival [leaf_arrivals $leaf_gates] $target_share]
+set leaf_registers [registers_of $leaf_buffers]
+set parents [leaf_parents $leaf_registers]
+puts "leaf sizes: [step_sizes $parents $leaf_masters $target 8 $leaf_slew_ps 6] of [dict size $parents] parents"
+puts "leaf sizes: [step_sizes $leaf_registers $leaf_masters $target 8 $leaf_slew_ps 8] of [dict size $leaf_registers] leaf buffers"
+puts "leaf sizes: [step_sizes [registers_of $leaf_gates] $gate_masters $target 4 $leaf_slew_ps 4] of [llength $leaf_gates] gates"
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Pads
+# ------------------------------------------------------------------------------
 
 # Each group is padded from its leaf of the tree, so that its registers
 # meet the target. The first round takes a pad as longer

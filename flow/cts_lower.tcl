@@ -177,11 +177,16 @@ detailed_placement
 # registers at a median of 491 ps; without it the median was 421 ps, with
 # 403 to 458 ps from the tenth to the ninetieth centile and no delay buffer
 # (probes on run 24's placement). The next stage pads the early groups.
+#
+# The builder's dummy loads are left out. It hung 215 on the leaves of run
+# 42 (96 of them CKINVDCx20 in SLVT, 12.9 fF each at TT), which switch with the clock
+# and serve only to even out leaf loads that the next stage balances anyway.
+# Without them the pads fell from 2,938 to 2,294 (run 43).
 set_cts_config -skip_nets $direct_nets
 puts "clock gates: [llength $direct_nets] gated nets driven directly"
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
-  -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets -no_insertion_delay
+  -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets -no_insertion_delay -dont_use_dummy_load
 
 # The tree builder fails its characterization when run twice in one
 # session, so the pads and repairs follow in a session of their own.
