@@ -92,11 +92,13 @@ proc shared_leaf_scan_inputs {} {
 #
 # The resizer's pruned buffer list holds no HB delay cell, since the platform
 # bars every *xp* cell, and hold repair took BUFx2 in RVT: 3,308 cells after
-# the tree (run 37). With the buffer list unpruned and only RVT buffers and
-# delay cells allowed, it took HB4xp67 instead: 2,336 cells in the same area,
-# with 0.5 mW less vectorless power at TT (probe on run 37's tree).
+# the tree (run 37). Offered every RVT delay cell, it takes the largest,
+# HB4xp67, whose 109 ps at SS is far more than most links need: 2,953 cells
+# and 301.2 um2 after the tree of run 42, and on input ports the cell's
+# delay fell on the setup path too. With HB1xp67 alone the same tree took
+# 3,745 cells in 218.5 um2 (run 45).
 proc repair_hold_split {data_margin_ps scan_margin_ps} {
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  set delay_cells [get_lib_cells */HB1xp67_ASAP7_75t_R]
   set other_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
   unset_dont_use $delay_cells
   set_dont_use $other_buffers
