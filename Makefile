@@ -107,10 +107,10 @@ route: hold
 	  -- $(OPENROAD_ROUTE) flow/route.tcl
 
 # Setup, hold and drive repair on the routed database. The final stage reads
-# the database that FINAL_FROM names: 6_3_eco, which is the repaired layout
-# when it routed clean and improved the worst slack, and the routed database
-# otherwise (reports/6_3_eco_changes.rpt says which), or 6_2_route to leave
-# the ECO out.
+# the database that FINAL_FROM names: 6_3_eco, which is the best of the routed
+# layout, the layout with the ECO's swaps alone and its repaired layout if
+# that routed clean (reports/6_3_eco_changes.rpt says which), or 6_2_route to
+# leave the ECO out.
 FINAL_FROM ?= 6_3_eco
 export FINAL_FROM
 

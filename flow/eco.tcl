@@ -131,6 +131,11 @@ puts "eco: $swaps cells swapped in place; $drive_swapped slew or capacitance mis
 # block even for a few hundred nets (run 29: 1,595 violations after its
 # first pass, on 173 torn nets).
 set route_repairs [expr {$drive_swapped > 0 || $worst_swapped < 0}]
+if {$route_repairs && $swaps > 0} {
+  fill_core 6_3_eco_swapped
+  write_db $build_dir/6_3_eco_swapped.odb
+  remove_fillers
+}
 set added 0
 set resized $swaps
 set rewired 0
@@ -335,14 +340,35 @@ write_stage_reports 6_3_eco
 set worst_after [worst_slack_all]
 set drive_after [drive_violations]
 
-# The repaired layout is kept only if it routed clean, its worst slack over
-# every corner and both checks fell by no more than 1 ps, and it has fewer
-# slew and capacitance misses or a better worst slack; otherwise the stage
-# gives the routed database unchanged, and says so.
-set taken [expr {$violations == 0 && $worst_after >= $worst_before - 1.0
-                 && ($drive_after < $drive_before || $worst_after > $worst_before)}]
-if {!$taken} {
-  file copy -force $build_dir/6_2_route.odb $build_dir/6_3_eco.odb
+# The stage gives the best of three layouts: the routed one, the one with the
+# swaps alone, and the repaired one if it routed clean. Best is the fewest
+# kinds of miss (timing, slew and capacitance), then the better worst slack,
+# then the fewer drive misses. Run 42's repair pass met every slew limit but
+# left hold at -37.2 ps, against +1.1 ps after the swaps alone.
+proc eco_rank {worst drive} {
+  return [list [expr {($worst < 0) + ($drive > 0)}] [expr {-$worst}] $drive]
+}
+set candidates [list [list routed [eco_rank $worst_before $drive_before] $build_dir/6_2_route.odb]]
+if {$route_repairs && $swaps > 0} {
+  lappend candidates [list swapped [eco_rank $worst_swapped $drive_swapped] $build_dir/6_3_eco_swapped.odb]
+}
+if {$route_repairs && $violations == 0} {
+  lappend candidates [list repaired [eco_rank $worst_after $drive_after] $build_dir/6_3_eco.odb]
+}
+if {!$route_repairs} {
+  set candidates [list [list swapped [eco_rank $worst_after $drive_after] $build_dir/6_3_eco.odb]]
+}
+set chosen [lindex [lsort -command {apply {{a b} {
+  foreach x [lindex $a 1] y [lindex $b 1] {
+    if {$x < $y} { return -1 }
+    if {$x > $y} { return 1 }
+  }
+  return 0
+}}} $candidates] 0]
+lassign $chosen kept unused kept_db
+set taken [expr {$kept ne "routed"}]
+if {$kept_db ne "$build_dir/6_3_eco.odb"} {
+  file copy -force $kept_db $build_dir/6_3_eco.odb
 }
 set report [open $report_dir/6_3_eco_changes.rpt w]
 puts $report [format "%-26s %12d" cells_added $added]
@@ -357,5 +383,6 @@ puts $report [format "%-26s %12d" drive_misses_after $drive_after]
 puts $report [format "%-26s %12d" cells_swapped $swaps]
 puts $report [format "%-26s %12d" routed_repairs $route_repairs]
 puts $report [format "%-26s %12d" eco_taken $taken]
+puts $report [format "%-26s %12s" layout_kept $kept]
 close $report
-puts "eco: worst slack $worst_before ps before, $worst_after ps after, [expr {$taken ? {taken} : {not taken: the routed database stands}}]"
+puts "eco: worst slack $worst_before ps before, $worst_swapped ps after the swaps, $worst_after ps at the end; the $kept layout stands"
