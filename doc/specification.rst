@@ -575,7 +575,10 @@ since the typical corner lies between them in voltage and temperature.
 Full scan uses 16 chains. Chains 0 to 14 hold ``clk`` registers and chain 15
 the ``pclk`` registers, so no chain crosses domains. Flip-flops are swapped to
 SDFH and stitched by placement with a project odb script, since
-``scan_replace`` fails on ASAP7. SDFH has only QN, so chains invert. The reset
+``scan_replace`` fails on ASAP7. Once the clock tree is built, each chain is
+stitched again along the clock leaves, so that neighbours in a chain share a
+leaf driver and their links need little hold repair. The chains keep their
+domains and their lengths. SDFH has only QN, so chains invert. The reset
 synchronizers' asynchronous stages and the monitor are outside the chains.
 Clock gates are ICG cells behind ``cbca_clock_gate``, with SE tied to
 ``scan_en`` so that shift clocks every register.
@@ -588,10 +591,18 @@ sits one gate or one leaf buffer below a single tree that reaches the gates,
 the ungated registers and the SRAM clock pins, and the tree builder adds no
 delay buffers to balance them. Launch and capture clocks therefore share most
 of their path, which matters because the 5% derate acts on the part that they
-do not share. Each early group of registers is then padded with BUFx2 cells,
-at the gate's clock pin or between an ungated leaf and its flops, towards the
-arrival that 90% of the registers reach. SRAM clock pins are never padded,
-since a small buffer driving them is slow. The port budgets are read again
+do not share. The builder's dummy loads are left out.
+
+The builder gives every level the one buffer size, so a leaf's delay follows
+its load. The buffers one level above the leaves, the leaf buffers (BUFx2 to
+BUFx16f) and the gate copies (ICGx1 to ICGx5) are therefore sized in that
+order, each so that the mean arrival of its registers comes near the arrival
+that 90% of the registers reach, as long as the clock slew at its pins stays
+under 60 ps at SS. Each group of registers still early is then padded with
+BUFx2 cells, at the gate's clock pin or between an ungated leaf and its
+flops, towards that same arrival, which is fixed before the first of three
+rounds. SRAM clock pins are never padded, since a small buffer driving them
+is slow. The port budgets are read again
 once the tree exists, so that they count from the registers' mean arrival.
 
 11. Floorplan

@@ -291,8 +291,12 @@ sign-off times the gated registers in shift the same way was not compared.
 =======================
 
 Run 36 was not routed, and no sign-off ran in this series. Run 37's ECO
-did not finish, so its final figures, its power on the workload and its
-sign-off are not known. Run 37 carries the release 1.0 RTL, so the setup
+ended after this record was first written. It swapped 22 cells in place,
+which left -9.1 ps of hold. Its routed repair pass added 476 cells and
+rerouted 953 nets, but the router left 954 violations and the worst slack
+went from -19.5 to -31.0 ps, so that pass was not taken. Run 37's power on
+the workload was measured later (runs/baseline_cells.rst), and it was not
+signed off. Run 37 carries the release 1.0 RTL, so the setup
 gain of the select copies is not measured, and it ran before the hold cells
 of section 3 and the link kinds above. The clock pads of the tree stage
 (2,951) and the skew were not changed.

@@ -63,6 +63,11 @@ synthesized netlist up to run 7 and instances of the layout after it.
    39   repeat probes       2      109,244  14,078        +7.4    0.0     +12.0    0         n/a     recovery.rst
    40   gate-level times    2      109,244  n/a           n/a     n/a     n/a      n/a       n/a     recovery.rst
    41   CI, global place    2      77,203   n/a           n/a     n/a     n/a      n/a       n/a     recovery.rst
+   42   routed, ECO         2      96,929   13,316        +48.9   0.0     -4.1     0         0       recovery_tree.rst
+   43   pad probes          2      n/a      n/a           n/a     n/a     n/a      n/a       n/a     recovery_tree.rst
+   44   hold stage          2      95,476   13,149        -1.8    -1.8    +11.9    0         n/a     recovery_tree.rst
+   45   hold cell probe     2      n/a      n/a           n/a     n/a     n/a      n/a       n/a     recovery_tree.rst
+   46   hold stage          2      97,210   13,096        +49.3   0.0     +10.9    0         n/a     recovery_tree.rst
    ===  ==================  =====  =======  ============  ======  ======  =======  ========  ======  ===================
 
 Areas are the standard-cell area of the netlist or layout that the cell count
@@ -120,3 +125,10 @@ hold repair's cells on run 37's tree database, run 39 repeated run 36's
 global routing and hold stage, and run 40 timed the gate-level runs on run
 36's netlists. Run 41 is ``.ci/run`` with its flow stopped at global
 placement, whose cell count is the standard cells of its placement.
+Run 42 is a clean ``make signoff`` of commit 3d88400, whose figures are
+the ECO's extraction of the routed layout before any change, and run 46
+one of commit 927f568, stopped in detailed routing. Both areas are the
+flow's own figure after the hold stage. Run 43 probed the tree stage's pads on run 36's lower tree,
+run 44 ran the changed tree, global routing and hold stages on run 42's
+placement, and run 45 repeated the tree stage's hold repair on run 42's tree
+with another delay cell.

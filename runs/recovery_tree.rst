@@ -1,0 +1,312 @@
+.. ----------------------------------------------------------------------------
+.. recovery_tree.rst
+.. Record of the clock tree and hold cell runs of the recovery
+.. ----------------------------------------------------------------------------
+
+==========================================
+Area and Power Recovery, Runs 42 to 46
+==========================================
+
+1. Clean Rebuild with the Recovery Changes (Run 42)
+===================================================
+
+A clean clone of commit 3d88400, with an empty build folder, ran ``make
+signoff THREADS=8``. It carries every change of runs 36 to 41: the chains
+stitched again along the clock leaves, the scan links split by kind, the
+RVT delay cells for hold, and the row store's select copies. The machine was
+the slow one of runs 36 to 41, shared with the probes below.
+
+.. table:: Stage times of run 42 (s)
+
+   ===============  ========
+   Stage            Time
+   ===============  ========
+   1_synth          601.6
+   2_floorplan      77.2
+   3_pdn            28.2
+   4_1_gpl          1,652.3
+   4_place          404.6
+   5_1_cts_lower    140.4
+   5_cts            1,072.9
+   6_1_grt          757.5
+   6_1_hold         359.1
+   ===============  ========
+
+The row store's copies moved the worst setup path off the colour select.
+After the hold stage the worst register-to-register path at SS had more than
++35 ps, and the worst path of all ran from an input port
+(``left_data[6]`` to ``u_input.g_stream[0].hold_terms_q[10]``, +14.1 ps).
+That path carries a hold cell, because its capture register is clocked
+late against the port budget at FF.
+
+.. table:: Run 37 against run 42 (ps, um2)
+
+   ==============================  ===============  ===============
+   Figure                          Run 37           Run 42
+   ==============================  ===============  ===============
+   RTL                             release 1.0      select copies
+   Tree stage, setup SS / hold FF  +40.2 / +3.3     +40.3 / -8.0
+   Global routing, setup / hold    +50.5 / -25.7    +47.9 / -12.5
+   Hold stage, setup / hold        +8.6 / +5.0      +14.1 / +12.1
+   Clock pads                      2,951            2,796
+   Dummy loads of the builder      263              215
+   Hold cells, all stages          3,635            3,336
+   Hold cell                       BUFx2 in RVT     HB4xp67 in RVT
+   Instances after the hold stage  96,807           96,929
+   Flow area after the hold stage  13,184.6         13,315.8
+   ==============================  ===============  ===============
+
+The flow's area includes taps and runs about 320 um2 above sign-off's
+standard-cell area (runs 31 and 33), so run 42 points to about 13,000 um2
+at sign-off, above the 12,900 um2 goal. Fewer hold cells took more area:
+HB4xp67 covers 0.102 um2 against BUFx2's 0.073 um2.
+
+Detailed routing took 6,054 s at 14 threads and ended with no violation.
+The ECO stage's extraction of the routed layout, before any change, met
+setup at every corner with +48.9 ps at SS, on a register-to-register path
+(``g_slice[9].u_cost_slice.select_q[1]`` to
+``g_slice[0].u_cost_slice.g_lane[0].distance_q[7]``). Hold missed only on
+paths from ports, and 18 test-enable pins of clock gates broke the slew
+limit at SS.
+
+.. table:: Run 42 routed, extracted, before the ECO (ps)
+
+   ======  ==========  ==========  ===============================================
+   Corner  Setup WNS   Hold WNS    Worst hold path
+   ======  ==========  ==========  ===============================================
+   SS      +48.9       -12.0       ``scan_in[11]`` to the first flop of its chain
+   TT      +199.3      -5.0
+   FF      +260.5      -4.1        ``left_data[14]`` to ``u_input`` holding register
+   ======  ==========  ==========  ===============================================
+
+.. code-block:: text
+
+   gatecopy_719/SE                       320.00  339.01  -19.01 (VIOLATED)
+   u_row_store.g_colour[1].u_capture_gate.u_icg/SE  320.00  338.84  -18.84 (VIOLATED)
+
+The test-enable net reaches every clock gate and every scan flop. Global
+routing's repair had kept its slew 25% under the limit on the estimate, yet
+once routed it reached 339 ps, over 40% above what the estimate allowed.
+The ECO swapped 18 cells in place, which met hold at every corner (+1.1 ps
+worst) but left 15 slew and capacitance misses, so it went on to its routed
+repair pass (13 cells added, 26 nets rerouted). That pass met every slew
+limit but left hold at -37.2 ps, on paths inside units as well as from
+ports, so the stage gave the routed layout as it came from the router, and
+the swaps went with the rest. From commit a67418f the stage keeps the best
+of the routed layout, the swaps alone and the repaired layout. That change
+has not run yet. The cause of the repair pass's hold loss was not found:
+its setup repair raised setup at SS from +48.9 to +79.8 ps, and the cell of
+a pin without an access point (DRT-1231) had all its nets torn, its clock
+net among them.
+
+Run 42's sign-off started on that routed layout and was stopped after nine
+checks had passed (lock, size, structure, design, equiv, bench, placement,
+coverage, crossings; frozen, rebuilt and antenna not applicable), to give
+run 46's routing the machine. Timing on that layout would fail on the
+hold and slew misses above.
+
+.. table:: Later stage times of run 42 (s)
+
+   ===============  ========
+   Stage            Time
+   ===============  ========
+   6_2_route        6,054.0
+   6_3_eco          2,020.0
+   6_final          476.9
+   6_gds            41.7
+   views            611.3
+   ===============  ========
+
+2. Added Cells and Their Power (Runs 36 and 37)
+===============================================
+
+The physical report now counts the cells added after placement by kind, with
+their power on the workload from the sign-off power check
+(runs/baseline_cells.rst). On run 37, the added cells drew 12.99 mW of the
+121.29 mW at TT, 45.6% of the standard cells' power. The fixes were taken
+in the order of that table.
+
+.. table:: Largest kinds of added cells, run 37 (TT, workload, estimate)
+
+   ===============================  ======  ========  ========
+   Kind                             Cells   Area um2  Power mW
+   ===============================  ======  ========  ========
+   Clock pads                       2,951   241.3     6.338
+   Clock buffers of the builder     721     168.2     3.304
+   Clock-gate copies                996     290.4     2.332
+   Dummy loads of the builder       263     65.8      0.744
+   Hold cells, all classes          3,635   274.5     0.115
+   ===============================  ======  ========  ========
+
+The clock pads are the largest share of power, so they came first. Hold
+cells draw almost nothing, since most sit on scan links and SRAM pins, so
+they matter for area alone. Hold at SRAM pins rests on the SRAMs' typical
+views and is an estimate.
+
+3. Leaf Sizes, Pad Target and Dummy Loads (Run 43)
+==================================================
+
+Run 43 probed the tree stage's pads on run 36's lower tree, each probe at two
+threads, up to the end of the pad rounds. At SS the gates' clock pins were
+reached at 363 to 398 ps from the tenth to the ninetieth centile (321 to
+430 ps in all), and a gate's own delay grew from 25 ps with one register to
+45 ps with 16, since the builder gives every level the one buffer size. The
+pads then padded nearly every group, in three rounds whose target rose from
+453.5 to 466.5 ps.
+
+.. table:: Pad probes on run 36's lower tree (SS, placement parasitics)
+
+   =====  =============================================  =====  ===============  ==========
+   Probe  Change                                         Pads   Groups 1% - 99%  All groups
+   =====  =============================================  =====  ===============  ==========
+   a      none (the tree stage of run 37)                2,951  444 - 474        440 - 497
+   b      leaf buffers and gates sized by arrival        2,017  436 - 473        428 - 501
+   c      b, with one delay cell a group as pad          2,933  n/a              n/a
+   d      pad target fixed at the first round            2,938  n/a              n/a
+   e      b and d, and the leaves' parents sized         1,811  432 - 473        429 - 499
+   f      d, without the builder's dummy loads           2,294  431 - 476        422 - 488
+   =====  =============================================  =====  ===============  ==========
+
+The groups' figures are the mean clock arrival of each group's registers,
+weighted by registers. Sizing steps each cell through its masters (BUFx2
+to BUFx16f, ICGx1 to ICGx5), all cells at once with the parasitics estimated
+again after each round, until its registers lie within 8 ps (4 ps for gates)
+of the target or no step is left. A weaker cell is not taken where the slew
+at its pins already reaches 60 ps at SS. The first try timed each master for
+all cells at once without estimating the swapped nets again, so the swapped
+nets had no wire and the sizes came out wrong (1,029 and 1,870 pads in its
+first two rounds, when it was stopped). Probe c, with HB2xp67 to HB4xp67 as pads, gave 27% more delay
+than estimated, overshot, and raised the target to 496.8 ps. The figures of
+probe d were overwritten by a stray run of probe c in the same folder, so
+only its pad count is kept.
+
+4. The Balanced Tree on Run 42's Placement (Run 44)
+===================================================
+
+Commit 7a217e3 leaves out the dummy loads, sizes the leaves' parents, the
+leaf buffers and the gates, and fixes the pad target at the first round.
+Run 44 ran the changed lower tree, tree, global routing and hold stages at
+four threads on run 42's placement. Its tree stage stopped with an error on
+its last line, after the database was written, because the stage's script
+was changed while it ran; the next stages read that database.
+
+.. table:: Run 42 against run 44 (SS unless stated, ps, um2)
+
+   ================================  ===============  ===============
+   Figure                            Run 42           Run 44
+   ================================  ===============  ===============
+   Clock pads                        2,796            1,425
+   Dummy loads                       215              0
+   Leaf buffers made stronger        0                286 to BUFx16f
+   Gates sized                       0                913 of 1,025
+   Flop latency, min - mean - max    476.6 - 507.2    455.6 - 488.9
+                                     - 568.3          - 559.6
+   Skew over all clk flops           91.7             104.1
+   Hold cells after the tree         2,953            3,261
+   Tree stage, setup / hold FF       +40.3 / -8.0     +38.5 / -13.9
+   Hold stage, setup / hold FF       +14.1 / +12.1    -1.8 / +11.9
+   Instances after the hold stage    96,929           95,476
+   Flow area after the hold stage    13,315.8         13,149.1
+   ================================  ===============  ===============
+
+Latency and skew are the physical report's, over the 15,153 ``clk`` flops
+of the tree database with OCV derating and placement parasitics. Half the
+pads went, with 167 um2 of area after the hold stage. The spread of the
+flops' latency did not shrink: the early end moved down by 21 ps, while the
+late end is still set by a few leaves that no size reaches. The setup miss
+of run 44 is an input port path, ``left_data[10]`` to
+``u_input.g_stream[0].hold_terms_q[6]``, whose capture register is clocked
+77 ps before the port budget's latency at SS and which carries an HB4xp67
+hold cell of 109 ps at SS.
+
+5. Hold Cells (Run 45)
+======================
+
+Offered every RVT delay cell, hold repair takes HB4xp67, the largest, which
+gives about 109 ps at SS where most links need a few picoseconds. Run 45
+repeated the tree stage's hold repair on run 42's tree database with
+HB1xp67 alone.
+
+.. table:: Hold repair after run 42's tree by delay cell
+
+   ======================  ======  ========
+   Cell                    Cells   Area um2
+   ======================  ======  ========
+   HB4xp67 (run 42)        2,953   301.2
+   HB1xp67 (run 45)        3,745   218.5
+   ======================  ======  ========
+
+Both met the stage's margins. HB1xp67 took 83 um2 less, and a cell of
+about 30 ps at SS takes less from the setup paths of the input ports.
+Commit 927f568 repairs hold with HB1xp67 alone. The count of hold cells
+then comes near the 4,000 aimed at, because more links take a cell each.
+
+6. Clean Rebuild of the Candidate (Run 46)
+==========================================
+
+A clean clone of commit 927f568, with an empty build folder, started ``make
+signoff THREADS=8``. Its synthesis, floorplan, grid, global placement and
+placement gave the same output digests as run 42's, and its lower tree the
+same as run 44's at four threads. Its tree stage placed the 1,425 pads of
+run 44. Detailed routing was running when this record was written, so the
+run's routed, final and sign-off figures are not known yet.
+
+.. table:: Run 42 against run 46 after the hold stage (ps, um2)
+
+   ==============================  ===============  ===============
+   Figure                          Run 42           Run 46
+   ==============================  ===============  ===============
+   Tree                            as run 37        balanced (run 44)
+   Hold cell                       HB4xp67          HB1xp67
+   Clock pads / dummy loads        2,796 / 215      1,425 / 0
+   Hold cells, all stages          3,336            5,261
+   Hold cells' area                340.3            306.7
+   Tree stage, setup / hold FF     +40.3 / -8.0     +41.5 / +8.7
+   Global routing, setup / hold    +47.9 / -12.5    +49.3 / -13.5
+   Hold stage, setup / hold FF     +14.1 / +12.1    +49.3 / +10.9
+   Instances after the hold stage  96,929           97,210
+   Flow area after the hold stage  13,315.8         13,096.2
+   ==============================  ===============  ===============
+
+The smaller hold cell gave back the setup of the input ports: the worst
+setup path after the hold stage is still a port path
+(``left_data[16]`` to ``u_input.g_stream[0].hold_terms_q[5]``), now at
++49.3 ps. The flow's area fell by 220 um2, which points to about 12,780 um2
+at sign-off. The count of hold cells rose past the 4,000 aimed at, because
+the balanced tree left more links short of hold and an HB1xp67 gives about
+a quarter of HB4xp67's delay; their area fell all the same.
+
+7. Skew
+=======
+
+The skew aim of about 40 ps was missed by each of the three tree changes
+tried: sizing of leaves and gates (probe b), one delay cell a group in
+place of strings of pads (probe c), and sizing from the leaves' parents
+down without dummy loads (probe e and run 44). The flops' latency spread
+stayed at 90 to 105 ps over all ``clk`` flops and 30 to 45 ps between the
+first and the ninety-ninth centile of the groups. Its cause is the builder's
+own spread at the gates' clock pins, 35 ps from the tenth to the ninetieth
+centile with outliers 55 ps late, which the sizes and the pads only trim
+from below. A tree built for the gates' clock pins as sinks of equal
+insertion delay, or an own trunk, was not tried.
+
+8. Not Checked and Open
+=======================
+
+- No layout of this series was signed off, and none has a power figure on
+  the workload. The power goal rests on run 37's 6.34 mW of clock pads,
+  which the balanced tree halves in count, and is not measured.
+- Run 46 was stopped in detailed routing. Its ECO, final stage, views and
+  sign-off remain, then the release run of the command.
+- The ECO's choice of layout (commit a67418f) has not run. Its repair pass
+  lost hold on run 42 for a cause not found.
+- The test-enable net's slew at the clock gates' SE pins is repaired to a
+  25% margin at global routing and still broke the limit once routed in run
+  42 (up to 339 ps against 320). Run 46 carries the same margin.
+- The hold cells of run 46 (5,261) exceed the 4,000 aimed at. Their classes
+  by path were not counted on a run 46 database.
+- The skew aim was missed (section 7). The late leaves that set the spread
+  were not traced to their cause in the builder's upper tree.
+- Hold at SRAM pins rests on the typical-only SRAM views and is an estimate.
+- Run 44's tree-stage database was written before its stage stopped on the
+  changed script; its later stages read it as it was.

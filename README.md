@@ -84,40 +84,55 @@ Release 1.1 aims to recover the area and power that release 1.0 added after
 placement, with the same function, outline, lane count and limits. Its
 targets stand in the table below beside release 1.0's figures. The 1.1
 column holds only what the runs so far have measured, on layouts that have
-not yet been signed off.
+not yet been signed off. Sign-off judges the first two as goals of the
+project's own (`cell_area_um2` and `power_mw` in signoff/cbca.toml).
 
 | Figure | Release 1.0 (runs 31 to 34) | Release 1.1 target | Measured so far |
 |---|---|---|---|
-| Standard-cell area at sign-off | 13,757.4 um² | at most 12,900 um² | flow area 13,184.6 against 14,078.0 um² after the hold stage (runs 37 and 36) |
-| Power at TT on the workload (estimate) | 121.8 mW | at most 118.9 mW | not measured |
-| Hold buffers, all stages | 16,121 in the rebuild (run 36) | at most 4,000 | 3,635 (run 37) |
-| Skew among registers that exchange data, SS | 71.3 ps over all `clk` flops | about 40 ps | not worked on |
-| Routed layout before the ECO | setup -10.0 ps at SS, hold -1.8 ps at FF | met at every corner | setup +10.0 ps at SS; hold -19.5, -13.7 and -13.0 ps at SS, TT and FF on scan links from the ports and across leaves, whose margin has changed since (run 37, release 1.0 RTL) |
-| Setup at SS at sign-off | +14.1 ps (+11.3 ps in run 35) | at least +25 ps | not measured |
+| Standard-cell area at sign-off | 13,757.4 um² | at most 12,900 um² | flow area after the hold stage 13,096.2 um² (run 46), 13,315.8 um² with the old tree and HB4xp67 (run 42), against 14,078.0 um² for release 1.0 (run 36); the flow's figure runs about 320 um² above sign-off's, so run 46 points to about 12,780 um² |
+| Power at TT on the workload (estimate) | 121.8 mW | at most 118.9 mW | 121.29 mW on run 37's routed layout, whose clock pads drew 6.34 mW (runs/baseline_cells.rst); not measured on a layout with the balanced tree |
+| Hold buffers, all stages | 16,121 in the rebuild (run 36) | at most 4,000 | 5,261 HB1xp67 in 306.7 um² (run 46), against 3,336 HB4xp67 in 340.3 um² (run 42): missed in count, smaller in area |
+| Skew among registers that exchange data, SS | 71.3 ps over all `clk` flops | about 40 ps | 91.7 ps over all `clk` flops with the old tree and 104.1 ps with the balanced one, with placement parasitics (runs 42 and 44); missed by three attempts (runs/recovery_tree.rst, section 7) |
+| Clock pads | 2,951 (run 36) | far fewer | 1,425 (run 44), and no dummy loads (215 in run 42) |
+| Routed layout before the ECO | setup -10.0 ps at SS, hold -1.8 ps at FF | met at every corner | setup +48.9 ps at SS; hold -12.0, -5.0 and -4.1 ps at SS, TT and FF on paths from ports only; 18 test-enable pins of clock gates up to 19 ps over their 320 ps slew limit at SS (run 42, old tree) |
+| Setup at SS at sign-off | +14.1 ps (+11.3 ps in run 35) | at least +25 ps | not measured; +49.3 ps after the hold stage (run 46), and +48.9 ps routed and extracted with the old tree (run 42) |
 | CI | 23 min 46 s | at most 20 min | 52.8 min, passed, on a machine about 2.8 times slower per thread and shared with a routing run (run 41) |
 
 The changes so far are listed below, each with its record in
-runs/recovery.rst.
+runs/recovery.rst or runs/recovery_tree.rst.
 
 - The tree stage stitches the scan chains again along the clock leaves, so
-  that neighbours in a chain share a leaf driver, and repairs scan links to
-  a hold margin of their own (5 ps) after the data paths (15 ps). The hold
-  buffers of the tree and hold stages fell from 16,121 to 3,635 (runs 36
-  and 37).
-- Hold repair takes the RVT delay cell HB4xp67 in place of BUFx2 (run 38).
+  that neighbours in a chain share a leaf driver, and repairs links on one
+  leaf to a hold margin of their own (5 ps) after the data paths (15 ps).
+  The hold buffers of the tree and hold stages fell from 16,121 to 3,635
+  (runs 36 and 37).
+- The lower tree stage leaves out the builder's dummy loads, and the tree
+  stage sizes the leaves' parents, the leaf buffers and the gate copies by
+  arrival before it pads, towards a target fixed at the first pad round.
+  The pads fell from 2,796 to 1,425 on run 42's placement (run 44).
+- Hold repair takes the RVT delay cell HB1xp67 alone. Offered every delay
+  cell, it took HB4xp67, whose 109 ps at SS exceeds what most links need:
+  301.2 um² against 218.5 um² after run 42's tree (run 45).
 - The select register `capture_macro_q` of the row store, the start of the
   worst setup path in runs 24, 28, 31 and 33, has one copy for each pixel
   item of each lane (30 flops for 6), proved equal at the row store's ports
   to release 1.0 by `make row-store-proof`. The same change arms the row
   store's assertions only after the first reset, so the register-level
-  model no longer stops on `colour_port_free` from an all-ones start.
+  model no longer stops on `colour_port_free` from an all-ones start. After
+  the hold stage of run 42 every register-to-register path at SS had more
+  than +35 ps.
+- The physical report counts the cells added after placement by kind, hold
+  cells by the class of path they fix, with each kind's area and its power
+  from the sign-off power check (runs/baseline_cells.rst).
 - The views stage writes shift-mode Liberty models beside the functional
   ones, checked by `make views-check` (30 items passed on run 37's routed
   database; not yet on a release layout).
 - Global placement is a stage of its own (4_1_gpl), where CI's flow stops.
 - Global routing and the hold stage repeat byte for byte on one machine at
-  any thread count (run 39), and every stage now writes a digest of its
-  outputs, so two rebuilds can name the first stage that differs.
+  any thread count (run 39), and every stage writes a digest of its outputs.
+  Runs 42 and 46, two clean rebuilds on one machine, gave equal synthesis,
+  floorplan, grid, global placement and placement, and runs 44 and 46
+  gave equal lower trees at four and eight threads.
 
 ## RTL freeze
 
@@ -142,31 +157,42 @@ the outline as it is.
 
 ## Open items
 
-- Release 1.1 is not made. No layout with all the changes above has been
-  built: run 37 carries the release 1.0 RTL and ran before the delay cells
-  and the split of scan links by kind, and its ECO pass did not finish.
-- The physical report does not yet count the cells added after placement by
-  kind with their power share. The counts of hold buffers and pads in
-  runs/recovery.rst were read from the stage databases by instance name.
-
-- Clock skew over all `clk` flops is 71.3 ps at SS against the 40 ps aimed
-  at, most of it in the row store's gated registers (run 33). Sign-off's
-  skew at the port registers, 23.3 ps, is within its 50 ps limit.
-- The margins are small: setup +14.1 ps at SS and hold +3.2 ps at FF after
-  the ECO's swaps. The routed layout before them missed both (run 31).
+- Release 1.1 is not made. Run 46, a clean `make signoff` of commit
+  927f568 with every change above, was stopped in detailed routing; its
+  ECO, final stage, views and sign-off remain, then the release run of the
+  command. On this machine a clean rebuild takes about 4 hours to the final
+  layout and the sign-off about 3 more. The ECO's choice of layout changed
+  after that commit (a67418f) and has not run.
+- The power goal (118.9 mW) is not measured on any layout with the balanced
+  tree. Run 37, with 2,951 pads, drew 121.29 mW at TT on the workload, 6.34
+  mW of it in the pads (estimate).
+- The ECO's routed repair pass met the slew limits of run 42 but lost hold
+  (-37.2 ps), for a cause not yet found. The misses it was repairing are on
+  the test-enable net at the clock gates' SE pins, up to 339 ps against 320
+  ps at SS once routed, which global routing's 25% margin did not prevent.
+- Hold cells number 5,261 in run 46, over the 4,000 aimed at, though their
+  area fell against run 42's larger cells.
+- Clock skew over all `clk` flops is 71.3 ps at SS in release 1.0 (run 33)
+  against the 40 ps aimed at. Three changes to the tree missed that aim
+  (91.7 to 104.1 ps with placement parasitics in runs 42 and 44), for the
+  cause given in runs/recovery_tree.rst, section 7. Sign-off's skew at the
+  port registers, 23.3 ps, is within its 50 ps limit.
+- Release 1.0's margins are small: setup +14.1 ps at SS and hold +3.2 ps
+  at FF after the ECO's swaps, whose routed layout missed both (run 31).
+  Run 42's routed layout had +48.9 ps of setup at SS before its ECO.
   Runs 31 and 35 differed from global routing on, although those stages
   repeat exactly on one machine (run 39); the first differing stage between
   two machines is not yet known.
-- A clean `make signoff` with the new time-outs and job count has not run.
-  The gate-level runs of the final netlist then take hours of CPU.
+- No clean `make signoff` with the new time-outs and job count has reached
+  its gate-level checks: run 42's sign-off was stopped after nine checks
+  had passed, and run 46 was stopped in routing. The gate-level runs of the
+  final netlist take hours of CPU.
 - The 5 ps hold margin now serves only scan links between flops of one
   leaf, whose slack moved by at most 10.1 ps from estimate to extraction
   (run 37). Links from the `scan_in` ports moved by up to 64.6 ps, because
-  a chain starts wherever its unit order puts it, far from its port. The
-  tree stage still places 2,951 clock pads.
-- The ECO's routed repair path, which adds cells and routes them, takes
-  about 19 minutes a pass on this block (run 29). The release layout did
-  not need it.
+  a chain starts wherever its unit order puts it, far from its port. Run
+  42's routed layout missed hold by 12.0 ps at SS on such a link
+  (`scan_in[11]`).
 - From an all-ones start the register-level model no longer stops on
   `colour_port_free`, whose row store now arms its assertions at the first
   reset, but it still reports assertion failures at its first edges in
