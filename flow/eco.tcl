@@ -20,6 +20,14 @@ set hold_margin_ps    10
 # Percent of the slew and capacitance limits kept free
 set drive_margin_pct  10
 
+# Groups of the loads of a net over the slew limit, each behind a buffer of
+# its own (flow/eco_swap.tcl): at most 16 loads within 40 um of half
+# perimeter. On the hold stage of run 47 one BUFx4 drove eight gates' SE pins
+# within 16 um on a net of 10 fF.
+set split_group_size  16
+set split_span_um     40
+set split_buffer      BUFx4_ASAP7_75t_$primary
+
 # ------------------------------------------------------------------------------
 # Design, corners and routed parasitics
 # ------------------------------------------------------------------------------
@@ -137,9 +145,11 @@ if {$route_repairs && $swaps > 0} {
   remove_fillers
 }
 set added 0
+set split_added 0
 set resized $swaps
 set rewired 0
 set rerouted 0
+set clock_rerouted 0
 
 # ------------------------------------------------------------------------------
 # Cells before the repair
@@ -170,6 +180,31 @@ if {$route_repairs} {
   set before [cell_states]
   set_layers
   global_route -start_incremental
+
+  # Registers keep their masters in the repair, so that no clock net is torn:
+  # a resized register's nets are all drawn again, its clock leaf too, and
+  # the scan links on that leaf have only a few ps of hold margin. Run 42's
+  # repair pass, in which registers could be resized, lost hold to -37.2 ps.
+  set_dont_use [get_lib_cells */SDF*]
+
+  # The legalizer places each inserted buffer and must have seen the rows
+  # first; with every cell locked this moves nothing.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets over the slew limit are split by their loads' positions before the
+  # general repair, which then finds little left to do.
+  set slow [with_test_ports_free slow_nets]
+  set split_added [split_nets $slow $split_buffer $split_group_size $split_span_um]
 
   # Slew and capacitance first, then setup by sizes and new buffers only (a
   # removed buffer or a cloned gate would leave nets that no kept cell names),
@@ -242,18 +277,22 @@ if {$route_repairs} {
 
   # The wires of the nets found above go, so that the router draws them again.
   set rerouted 0
+  set clock_rerouted 0
   dict for {name _} $torn {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
     incr rerouted
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_rerouted
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: $rerouted nets rerouted"
+  puts "eco: $rerouted nets rerouted, $clock_rerouted of them clock nets"
   global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
 
   # ------------------------------------------------------------------------------
@@ -311,6 +350,11 @@ if {$route_repairs} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [dict exists $torn [$net getName]]} {
+          continue
+        }
+        # A clock net keeps its wires: drawn again, it moves the arrival of
+        # every register on its leaf.
+        if {[$net getSigType] eq "CLOCK"} {
           continue
         }
         dict set torn [$net getName] 1
@@ -375,6 +419,8 @@ puts $report [format "%-26s %12d" cells_added $added]
 puts $report [format "%-26s %12d" cells_resized $resized]
 puts $report [format "%-26s %12d" cells_rewired $rewired]
 puts $report [format "%-26s %12d" nets_rerouted $rerouted]
+puts $report [format "%-26s %12d" clock_nets_rerouted $clock_rerouted]
+puts $report [format "%-26s %12d" split_buffers $split_added]
 puts $report [format "%-26s %12d" router_violations $violations]
 puts $report [format "%-26s %12.1f" worst_slack_before_ps $worst_before]
 puts $report [format "%-26s %12.1f" worst_slack_after_ps $worst_after]

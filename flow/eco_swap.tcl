@@ -1,6 +1,7 @@
 # ------------------------------------------------------------------------------
 # eco_swap.tcl
-# Threshold-voltage swaps in place on the routed database
+# Threshold-voltage swaps in place on the routed database, and splits of nets
+# over the slew limit by their loads' positions
 # ------------------------------------------------------------------------------
 
 # Slew and capacitance misses
@@ -133,4 +134,129 @@ proc swap_for_hold {target_ps setup_margin_ps {limit 400}} {
 
 proc swap_for_setup {target_ps hold_margin_ps {limit 400}} {
   return [swap_on_paths max faster $target_ps $hold_margin_ps $limit]
+}
+
+# ------------------------------------------------------------------------------
+# Splits of nets over the slew limit
+# ------------------------------------------------------------------------------
+# On run 42's routed layout 18 SE pins of clock gates reached up to 339 ps of
+# slew at SS against 320 ps. Each hung on a net of up to 64 test-enable loads
+# spread over the core behind one BUFx16f or BUFx24, so the slew came from
+# the wire, not the driver, and a larger or faster driver could not mend it.
+# The ECO's general repair met the limit there but left hold at -37.2 ps.
+# Here such a net keeps its driver and gets one buffer for each compact
+# group of its loads, placed at the group's centre, so that each buffer
+# drives a short net and the driver's own net reaches a few buffer inputs
+# instead of every load.
+
+# Position of a pin in um
+proc pin_position {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+  }
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# Groups of at most group_size loads, each within max_span_um of half
+# perimeter, by halving a group along its longer side at the median. Each
+# load is {name x y}. The order is fixed by the names, so a run repeats.
+proc split_groups {loads group_size max_span_um} {
+  set groups {}
+  set stack [list [lsort -index 0 $loads]]
+  while {[llength $stack] > 0} {
+    set stack [lassign $stack group]
+    set xs {}
+    set ys {}
+    foreach load $group {
+      lappend xs [lindex $load 1]
+      lappend ys [lindex $load 2]
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] == 1 || ([llength $group] <= $group_size && $dx + $dy <= $max_span_um)} {
+      lappend groups $group
+      continue
+    }
+    set index [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -real -index $index [lsort -index 0 $group]]
+    set half [expr {[llength $sorted] / 2}]
+    lappend stack [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  return $groups
+}
+
+# Nets that drive a pin over its slew limit in the current timing, by name,
+# with the clock nets left out (the tree stage owns them).
+proc slow_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set nets [get_full_name $net] 1
+  }
+  return [lsort [dict keys $nets]]
+}
+
+# One buffer for each group of a net's loads, for every named net with two
+# loads or more. Returns the number of buffers added; a net with a single
+# load is left to the general repair.
+proc split_nets {net_names buffer_cell group_size max_span_um} {
+  set added 0
+  set split 0
+  foreach net_name $net_names {
+    set net [get_nets $net_name]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [pin_position $pin] x y
+      lappend loads [list [get_full_name $pin] $x $y]
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set groups [split_groups $loads $group_size $max_span_um]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    incr split
+    set base [regsub -all {\W} $net_name _]
+    set number 0
+    foreach group $groups {
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        lappend pins [lindex $load 0]
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      insert_buffer -load_pins [get_pins $pins] -buffer_cell $buffer_cell \
+        -location [list $x $y] -buffer_name split_${base}_$number -net_name split_${base}_$number
+      incr number
+      incr added
+    }
+    puts "split: $net_name, [llength $loads] loads in [llength $groups] groups"
+  }
+  puts "split: $split nets, $added buffers"
+  return $added
 }
