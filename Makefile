@@ -98,7 +98,7 @@ grt: cts
 
 hold: grt
 	@$(STAGE) 6_1_hold --prev 6_1_grt --out $(FLOW_DIR)/6_1_hold.odb \
-	  --inputs flow/hold.tcl flow/report.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  --inputs flow/hold.tcl flow/late_repair.tcl flow/report.tcl flow/repair.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD) flow/hold.tcl
 
 route: hold
@@ -116,7 +116,7 @@ export FINAL_FROM
 
 eco: route
 	@$(STAGE) 6_3_eco --prev 6_2_route --out $(FLOW_DIR)/6_3_eco.odb \
-	  --inputs flow/eco.tcl flow/eco_swap.tcl flow/extract.tcl flow/report.tcl flow/repair.tcl flow/routed.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
+	  --inputs flow/eco.tcl flow/eco_swap.tcl flow/late_repair.tcl flow/extract.tcl flow/report.tcl flow/repair.tcl flow/routed.tcl $(FLOW_COMMON) $(MONITOR_LEF) $(MONITOR_LIBS) $(CONSTRAINTS) \
 	  -- $(OPENROAD_ECO) flow/eco.tcl
 
 final: $(if $(filter 6_3_eco,$(FINAL_FROM)),eco,route)

@@ -8,6 +8,7 @@ source flow/report.tcl
 source flow/repair.tcl
 source flow/routed.tcl
 source flow/eco_swap.tcl
+source flow/late_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -21,7 +22,7 @@ set hold_margin_ps    10
 set drive_margin_pct  10
 
 # Groups of the loads of a net over the slew limit, each behind a buffer of
-# its own (flow/eco_swap.tcl): at most 16 loads within 40 um of half
+# its own (flow/late_repair.tcl): at most 16 loads within 40 um of half
 # perimeter. On the hold stage of run 47 one BUFx4 drove eight gates' SE pins
 # within 16 um on a net of 10 fF.
 set split_group_size  16
@@ -144,6 +145,7 @@ if {$route_repairs && $swaps > 0} {
   write_db $build_dir/6_3_eco_swapped.odb
   remove_fillers
 }
+set repaired_ok 1
 set added 0
 set split_added 0
 set resized $swaps
@@ -317,72 +319,42 @@ if {$route_repairs} {
     puts "eco: $kept routed nets keep their wires without guides"
   }
 
-  # On the routed database the router can find no access point on a pin that
-  # nothing changed (DRT-1231 on the SE pin of
-  # g_slice[3].u_cost_slice.g_item[3].item_q[2]_reg, run 24, with no new or
-  # resized cell within 3 um, and with no repair at all in a probe that tore a
-  # single net). The nets of that pin's cell are then torn too, inside
-  # incremental global routing, and the router runs once more. The fifth try
-  # of run 26 routed every net again by plain global routing at this point and
-  # drew 1.37 million violations; a probe on run 24 that tore only that cell's
-  # nets and one other, with incremental global routing, stood at 506
-  # violations at 30% of the first pass, as a first pass of the full route did.
-  set route_attempts 3
-  for {set attempt 1} {1} {incr attempt} {
-    keep_wires_without_guides
-    file delete -force $report_dir/6_3_eco_drc.rpt
-    utl::teeStringBegin
-    set code [catch {detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -verbose 1} result]
-    set log [utl::teeStringEnd]
-    if {$code == 0} {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$attempt >= $route_attempts || [llength $pins] == 0} {
-      error "eco: detailed routing failed: $result"
-    }
-    global_route -start_incremental
-    foreach {_ pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: cell of pin $pin not found"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [dict exists $torn [$net getName]]} {
-          continue
-        }
-        # A clock net keeps its wires: drawn again, it moves the arrival of
-        # every register on its leaf.
-        if {[$net getSigType] eq "CLOCK"} {
-          continue
-        }
-        dict set torn [$net getName] 1
-        incr rerouted
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-        # The net lost its guides with the kept nets. Joining one of its pins
-        # again marks it for incremental global routing, which lays new ones.
-        $iterm disconnect
-        $iterm connect $net
-      }
-      puts "eco: nets of [$inst getName] torn after DRT-1231"
-    }
-    global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion_$attempt.rpt
+  # The router gets a bounded number of passes. On the routed database it can
+  # find no access point on a pin that nothing changed and stop (DRT-1231 on
+  # the SE pin of g_slice[3].u_cost_slice.g_item[3].item_q[2]_reg in run 24,
+  # on the D pin of g_slice[2].u_cost_slice.lower_q[213]_reg in run 47). A
+  # router that stops has already taken every kept net's wires out of the
+  # database: in run 47 the second try found no routed net left. So a stop
+  # ends the repaired layout, and the stage chooses between the routed layout
+  # and the swaps alone. Run 47's first try had 866 violations after its
+  # first pass and 862 after its second, each pass taking about six minutes,
+  # so passes beyond four are not run.
+  set route_passes 4
+  keep_wires_without_guides
+  file delete -force $report_dir/6_3_eco_drc.rpt
+  if {[catch {detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -verbose 1 \
+                -droute_end_iter $route_passes} result]} {
+    puts "eco: detailed routing of the repairs stopped: $result"
+    set repaired_ok 0
   }
 }
-fill_core 6_3_eco
 
-set violations [expr {$route_repairs ? [router_violations $report_dir/6_3_eco_drc.rpt] : 0}]
-write_db $build_dir/6_3_eco.odb
-
-# Timing of the repaired layout, extracted again
-load_routed_timing $build_dir/6_3_eco.spef
-write_stage_reports 6_3_eco
-set worst_after [worst_slack_all]
-set drive_after [drive_violations]
+# Timing of the repaired layout, extracted again. Without one, the figures
+# after the repairs stand at the swaps' and the repaired layout is no
+# candidate.
+if {$repaired_ok} {
+  fill_core 6_3_eco
+  set violations [expr {$route_repairs ? [router_violations $report_dir/6_3_eco_drc.rpt] : 0}]
+  write_db $build_dir/6_3_eco.odb
+  load_routed_timing $build_dir/6_3_eco.spef
+  write_stage_reports 6_3_eco
+  set worst_after [worst_slack_all]
+  set drive_after [drive_violations]
+} else {
+  set violations -1
+  set worst_after $worst_swapped
+  set drive_after $drive_swapped
+}
 
 # The stage gives the best of three layouts: the routed one, the one with the
 # swaps alone, and the repaired one if it routed clean. Best is the fewest
@@ -396,7 +368,7 @@ set candidates [list [list routed [eco_rank $worst_before $drive_before] $build_
 if {$route_repairs && $swaps > 0} {
   lappend candidates [list swapped [eco_rank $worst_swapped $drive_swapped] $build_dir/6_3_eco_swapped.odb]
 }
-if {$route_repairs && $violations == 0} {
+if {$route_repairs && $repaired_ok && $violations == 0} {
   lappend candidates [list repaired [eco_rank $worst_after $drive_after] $build_dir/6_3_eco.odb]
 }
 if {!$route_repairs} {

@@ -6,6 +6,7 @@
 source flow/common.tcl
 source flow/report.tcl
 source flow/repair.tcl
+source flow/late_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -22,6 +23,25 @@ set hold_margin_ps    17
 # this stage's estimate to extraction by -2.9 ps at the first centile and
 # -10.1 ps at worst, and none ended under 10 ps (run 37).
 set scan_margin_ps    5
+
+# Paths from input ports. On run 47's routed layout the one hold miss was
+# the link from scan_in[11] to the first flop of its chain, whose slack fell
+# by 34.3 ps at SS from this stage's estimate to the extraction. Over the
+# paths from every input port within 80 ps of a miss, the slack fell by up to
+# 38.2 ps at FF (scan_in[1]) and 34.3 ps at SS, by 22.0 and 34.3 ps at the
+# first centile, and rose slightly at the median. The margin covers the
+# worst of these with 7 ps to spare.
+set port_margin_ps    45
+
+# Nets with 16 loads or more are held to an estimated slew of 175 ps, and
+# nets behind a hold cell to 220 ps (flow/late_repair.tcl). From this
+# stage's estimate to run 47's routed extraction the slew of such nets grew
+# by up to 1.72 and 1.38 times, which puts either target near 300 ps against
+# the 320 ps limit.
+set wide_loads        16
+set wide_slew_ps      175
+set weak_slew_ps      220
+set split_buffer      BUFx4_ASAP7_75t_$primary
 
 # ------------------------------------------------------------------------------
 # Design, corners and constraints
@@ -45,6 +65,23 @@ detailed_placement
 check_placement -verbose -report_file_name $report_dir/6_1_hold_legality.rpt
 
 global_route -end_incremental -congestion_report_file $report_dir/6_1_hold_congestion.rpt
+estimate_parasitics -global_routing
+
+# Port paths to their own margin, then the nets whose slew would outgrow the
+# limit once routed, each in a round of incremental routing.
+global_route -start_incremental
+repair_port_hold $port_margin_ps
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_1_hold_congestion_ports.rpt
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+lassign [with_test_ports_free [list nets_over_target $wide_loads $wide_slew_ps $weak_slew_ps]] wide_nets weak_nets
+puts "hold stage: [llength $wide_nets] nets with $wide_loads loads or more over $wide_slew_ps ps, [llength $weak_nets] nets behind a hold cell over $weak_slew_ps ps"
+split_nets $wide_nets $split_buffer 16 40
+buffer_at_drivers $weak_nets $split_buffer
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_1_hold_congestion_slew.rpt
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------------------
