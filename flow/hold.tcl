@@ -33,12 +33,13 @@ set scan_margin_ps    5
 # worst of these with 7 ps to spare.
 set port_margin_ps    45
 
-# Nets with 16 loads or more are held to an estimated slew of 175 ps, and
+# Nets with 32 loads or more are held to an estimated slew of 175 ps, and
 # nets behind a hold cell to 220 ps (flow/late_repair.tcl). From this
 # stage's estimate to run 47's routed extraction the slew of such nets grew
 # by up to 1.72 and 1.38 times, which puts either target near 300 ps against
-# the 320 ps limit.
-set wide_loads        16
+# the 320 ps limit. With 16 loads or more, 308 nets took 1,157 buffers
+# (run 48, first try).
+set wide_loads        32
 set wide_slew_ps      175
 set weak_slew_ps      220
 set split_buffer      BUFx4_ASAP7_75t_$primary

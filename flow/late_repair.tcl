@@ -209,12 +209,26 @@ proc buffer_at_drivers {net_names buffer_cell} {
 # their own: every path that starts at a register, an SRAM or the monitor is
 # set aside for this pass. Such a path runs from its port's buffer to the
 # first flop of its chain or unit, which can lie far from the port.
+#
+# The registers of the clock-domain crossing (u_cdc) are not set aside: the
+# SDC cuts hold from some of them, and taking this pass's exception off again
+# took those cuts off too, which left -197.8 ps of hold at SS on the
+# committed bank's crossing in a first try (run 48). Their paths take this
+# pass's margin instead. Without them, setting and taking off the exception
+# leaves every hold miss of run 47's global routing as it was.
+#
 # The pass takes the delay cell HB1xp67 alone, as the hold stage's other
 # passes do (repair_hold_split).
 proc repair_port_hold {margin_ps} {
-  set starts [concat [all_registers] \
-    [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
-    [get_cells -hierarchical -filter "ref_name =~ pvt_monitor*"]]
+  set crossing [get_cells -quiet u_cdc.*]
+  set starts {}
+  foreach cell [concat [all_registers] \
+                  [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
+                  [get_cells -hierarchical -filter "ref_name =~ pvt_monitor*"]] {
+    if {$cell ni $crossing} {
+      lappend starts $cell
+    }
+  }
   set delay_cells [get_lib_cells */HB1xp67_ASAP7_75t_R]
   set other_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
   unset_dont_use $delay_cells
