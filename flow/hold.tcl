@@ -32,6 +32,7 @@ set scan_margin_ps    5
 # first centile, and rose slightly at the median. The margin covers the
 # worst of these with 7 ps to spare.
 set port_margin_ps    45
+set port_setup_ps     30
 
 # Nets with 32 loads or more are held to an estimated slew of 175 ps, and
 # nets behind a hold cell to 220 ps (flow/late_repair.tcl). From this
@@ -71,7 +72,7 @@ estimate_parasitics -global_routing
 # Port paths to their own margin, then the nets whose slew would outgrow the
 # limit once routed, each in a round of incremental routing.
 global_route -start_incremental
-repair_port_hold $port_margin_ps
+repair_port_hold $port_margin_ps $port_setup_ps
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_1_hold_congestion_ports.rpt
 estimate_parasitics -global_routing

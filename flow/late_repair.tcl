@@ -218,8 +218,11 @@ proc buffer_at_drivers {net_names buffer_cell} {
 # leaves every hold miss of run 47's global routing as it was.
 #
 # The pass takes the delay cell HB1xp67 alone, as the hold stage's other
-# passes do (repair_hold_split).
-proc repair_port_hold {margin_ps} {
+# passes do (repair_hold_split), and keeps setup above a margin: a port's
+# short and long paths share its input buffer, and without the margin three
+# delay cells ahead of left_data[0]'s buffer took setup at SS from +49.3 to
+# +6.8 ps (run 48, second try).
+proc repair_port_hold {margin_ps setup_margin_ps} {
   set crossing [get_cells -quiet u_cdc.*]
   set starts {}
   foreach cell [concat [all_registers] \
@@ -235,7 +238,7 @@ proc repair_port_hold {margin_ps} {
   set_dont_use $other_buffers
   set_opt_config -disable_buffer_pruning true
   set_false_path -hold -from $starts
-  with_test_ports_free [list repair_timing -hold -hold_margin $margin_ps]
+  with_test_ports_free [list repair_timing -hold -hold_margin $margin_ps -setup_margin $setup_margin_ps]
   unset_path_exceptions -hold -from $starts
   reset_opt_config -disable_buffer_pruning
   unset_dont_use $other_buffers
