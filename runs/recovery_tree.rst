@@ -290,23 +290,172 @@ centile with outliers 55 ps late, which the sizes and the pads only trim
 from below. A tree built for the gates' clock pins as sinks of equal
 insertion delay, or an own trunk, was not tried.
 
-8. Not Checked and Open
-=======================
+8. Clean Rebuild of Commit 4acffa8 (Run 47)
+============================================
+
+The build folder of run 46 did not survive to this session, so a clean clone
+of commit 4acffa8 with an empty build folder ran ``make gds THREADS=8``.
+Before its ECO stage the clone moved to commit 8a27caf, which changes only
+the ECO's scripts, so every earlier stage ran with the inputs of both
+commits. This machine ran the flow's stages about 1.8 times faster than the
+one of runs 42 to 46 (global placement 940.8 against 1,652.3 s, detailed
+routing 3,555.9 against 6,054.0 s).
+
+.. table:: Stage times of run 47 (s)
+
+   ===============  ========  ==============
+   Stage            Time      Output digest
+   ===============  ========  ==============
+   1_synth          310.9     f3008f40f682
+   2_floorplan      32.6      dec275bdf097
+   3_pdn            11.3      57d31713adcf
+   4_1_gpl          940.8     689718f4da3a
+   4_place          240.0     462f48bdff72
+   5_1_cts_lower    86.8      a76b2d6c63aa
+   5_cts            869.5     482edbbd1881
+   6_1_grt          510.1     f18b35a60493
+   6_1_hold         243.5     c50119ffe4a8
+   6_2_route        3,555.9   61c3a606dbda
+   ===============  ========  ==============
+
+Synthesis through the lower tree gave run 42's and run 46's digests, and
+the hold stage ended on run 46's figures (97,210 instances, 13,096.2 um2,
+setup +49.3 ps at SS, hold +10.9 ps at FF), so the flow repeated across
+three clean rebuilds up to routing. Detailed routing ended with no
+violation after 3,233 on its first pass, as in run 46.
+
+The routed layout, extracted by the ECO stage, met setup with +33.3 ps at
+SS, +179.5 ps at TT and +243.8 ps at FF. Hold missed at one endpoint only,
+the link from ``scan_in[11]`` to the SI pin of
+``g_slice[4].u_cost_slice.g_lane[0].cost_q[3]``: -15.2 ps at SS, -6.0 ps
+at TT and -4.1 ps at FF. Nine pins were over the 320 ps slew limit at SS,
+on two nets; no SE pin of a clock gate was among them (run 42 had 18).
+
+.. table:: Slew of run 47's two nets over the limit, SS (ps, fF)
+
+   ========  ======================================  =========  ======  ==========  ==========
+   Net       Driver and loads                        Hold stage Routed  Wire, hold  Wire, routed
+   ========  ======================================  =========  ======  ==========  ==========
+   net10980  BUFx10, 86 loads                        187.2      322.8   21.8        22.4
+   net18508  hold cell HB1xp67, one load 50 um away  239.3      331.6   8.2         12.2
+   ========  ======================================  =========  ======  ==========  ==========
+
+Both had passed global routing's repair at its 25% margin; their slew grew
+1.72 and 1.38 times from the estimate to the extraction. For the paths from
+input ports within 80 ps of a miss, the hold slack fell from the hold
+stage's estimate to the extraction by up to 34.3 ps at SS (33 endpoints,
+``scan_in[11]``) and 38.2 ps at FF (297 endpoints, ``scan_in[1]``), by
+34.3 and 22.0 ps at the first centile, and rose by 1.7 and 0.4 ps at the
+median. The hold stage had repaired them to 17 ps.
+
+The ECO's swaps (10 cells) left hold at -2.5 ps and six slew misses. Its
+repair pass split net10980 into eight groups behind a BUFx4 each
+(``flow/late_repair.tcl``), added 12 cells and rewired 173, and tore 17
+nets, none of them a clock net, since registers were kept from resizing.
+The router then drew 866 violations on its first pass and 862 on its second
+and stopped on DRT-1231 at the D pin of
+``g_slice[2].u_cost_slice.lower_q[213]``. Its next try found no routed net
+left in the database, since the stopped router had taken every kept net's
+wires, and it was stopped by hand an hour into the stage. The ECO now runs
+the router once, for at most four passes, and a stop leaves the routed or
+the swapped layout as the candidates.
+
+9. Hold Stage for the Routed Correlation (Run 48)
+=================================================
+
+The hold stage now adds two passes after its repair, from run 47's figures
+above: paths from input ports are repaired to a margin of 45 ps, 7 ps past
+the worst fall seen, with setup kept above 30 ps; and nets of 32 loads or
+more over 175 ps of estimated slew are split by their loads' positions, and
+nets behind a hold cell over 220 ps get a buffer at the driver, which puts
+the growth seen at about 300 ps against the 320 ps limit. Run 48 ran the
+hold stage again on run 47's global routing, three times.
+
+.. table:: Hold stage of runs 47 and 48 (ps, um2)
+
+   ================================  ===========  ===========  ===========  ===========
+   Figure                            Run 47       48, first    48, second   48, third
+   ================================  ===========  ===========  ===========  ===========
+   Wide nets split / buffers         none         295 / 1,157  175 / 878    175 / 878
+   Hold-cell nets buffered           none         1            3            3
+   Setup SS                          +49.3        +6.8         +6.8         +33.4
+   Hold SS / FF                      +19.0/+10.9  -197.8/-147.1  +29.3/+10.9  +29.3/+10.9
+   Instances                         97,210       98,487       98,769       98,774
+   Flow area                         13,096.2     13,221.4     13,225.7     13,226.0
+   ================================  ===========  ===========  ===========  ===========
+
+The first try split nets from 16 loads, and its port pass set aside every
+path from a register by an exception that, when taken off, also took off
+the SDC's cut of hold from the crossing's committed bank, which then read
+-197.8 ps at SS. The second try left the crossing's registers in the pass
+and split from 32 loads; the SDC's cuts then stood, but three delay cells
+ahead of ``left_data[0]``'s input buffer, which its long paths share, took
+setup at SS to +6.8 ps. The third try keeps setup above 30 ps in the port
+pass; its worst setup path is the port path from ``left_data[8]``
+(+33.4 ps). The two passes cost 129.8 um2 of flow area, 89.6 um2 of it in
+the 878 split buffers, which puts the sign-off area at about 12,900 um2,
+the goal's bar.
+
+Detailed routing of the third try (14 threads, 3,524.4 s) drew 29,292
+violations on its first pass, 3,332 on its second and 2,093 on its third
+(run 47: 3,233 after its second), and ended with none. The routed layout,
+extracted by the ECO stage, met every limit that the stage checks, before
+any change:
+
+.. table:: Routed layout before the ECO, runs 47 and 48 (ps)
+
+   ======================  ===================  ===================
+   Figure                  Run 47               Run 48
+   ======================  ===================  ===================
+   Setup SS / TT / FF      +33.3/+179.5/+243.8  +34.8/+174.0/+245.3
+   Hold SS / TT / FF       -15.2/-6.0/-4.1      +22.0/+17.6/+7.0
+   Pins over slew or cap   9                    0
+   ECO                     swaps, then stopped  6 swaps for margin
+   Worst slack after ECO   n/a                  +8.2 (hold, FF)
+   ======================  ===================  ===================
+
+The worst setup path at SS runs from ``left_valid`` to the enable of the
+gate copy ``gatecopy_548`` (+34.8 ps); the worst hold path at FF ends at a
+write-data pin of the left-colour SRAM ``u_row_store.g_colour[0]`` (+7.0
+ps), which rests on the SRAM's typical-only view and is an estimate. The
+ECO found nothing to repair and swapped six cells to a slower flavour to
+lift hold towards its 10 ps aim; the swapped layout stands (+8.2 ps at FF,
+no new cell, no new wire). The layout holds 5,941 hold cells (HB1xp67), 878
+split buffers and three buffers behind hold cells.
+
+The final stage and the GDS followed (205.2 s and 21.5 s), with the same
+slacks. The final database holds 87,886 standard cells other than taps,
+fillers and decaps, in 12,909.2 um2 (a count by ``odb`` on
+``6_final.odb``): 9.2 um2 over the 12,900 um2 goal, where the split buffers
+take 89.6 um2. runs/layout_run48.png shows the final layout (``make
+flow-image IMAGE_STAGE=6_final IMAGE_WIDTH=1200``).
+
+This is the first routed layout of the block that meets setup, hold, slew
+and capacitance at every corner before its ECO. Its views and sign-off were
+not run in this session, so its area, power and other sign-off figures are
+the flow's own.
+
+10. Not Checked and Open
+========================
 
 - No layout of this series was signed off, and none has a power figure on
   the workload. The power goal rests on run 37's 6.34 mW of clock pads,
   which the balanced tree halves in count, and is not measured.
-- Run 46 was stopped in detailed routing. Its ECO, final stage, views and
-  sign-off remain, then the release run of the command.
-- The ECO's choice of layout (commit a67418f) has not run. Its repair pass
-  lost hold on run 42 for a cause not found.
-- The test-enable net's slew at the clock gates' SE pins is repaired to a
-  25% margin at global routing and still broke the limit once routed in run
-  42 (up to 339 ps against 320). Run 46 carries the same margin.
-- The hold cells of run 46 (5,261) exceed the 4,000 aimed at. Their classes
-  by path were not counted on a run 46 database.
-- The skew aim was missed (section 7). The late leaves that set the spread
-  were not traced to their cause in the builder's upper tree.
+- The ECO's split and its bounded routing (commits 8a27caf and 31cf04c)
+  have not ended on a routed layout: run 47's repair pass stopped in the
+  router, and run 48 needed no repair. Whether a routed repair can end
+  clean on this block is open.
+- Run 48's layout was not taken through the final stage's reports, the
+  views or the sign-off in this session, so its power, IR drop, DRC, LVS
+  and gate-level figures are not known.
+- Run 48's area cost of the slew targets (129.8 um2) puts the standard-cell
+  area of its final layout at 12,909.2 um2, 9.2 um2 over the 12,900 um2
+  goal. A smaller split buffer (BUFx2 in place of BUFx4 would save about
+  25 um2) or fewer split nets was not tried. The targets rest on two nets of one
+  run; their spread over other layouts is not known.
+- The hold cells (5,261 in runs 46 and 47, 5,941 in run 48) exceed the
+  4,000 aimed at. Their classes by path were not counted on these databases.
+- The skew aim was missed (section 7).
 - Hold at SRAM pins rests on the typical-only SRAM views and is an estimate.
 - Run 44's tree-stage database was written before its stage stopped on the
   changed script; its later stages read it as it was.

@@ -89,13 +89,13 @@ project's own (`cell_area_um2` and `power_mw` in signoff/cbca.toml).
 
 | Figure | Release 1.0 (runs 31 to 34) | Release 1.1 target | Measured so far |
 |---|---|---|---|
-| Standard-cell area at sign-off | 13,757.4 um² | at most 12,900 um² | flow area after the hold stage 13,096.2 um² (run 46), 13,315.8 um² with the old tree and HB4xp67 (run 42), against 14,078.0 um² for release 1.0 (run 36); the flow's figure runs about 320 um² above sign-off's, so run 46 points to about 12,780 um² |
+| Standard-cell area at sign-off | 13,757.4 um² | at most 12,900 um² | flow area after the hold stage 13,226.0 um² with the port-hold and slew passes (run 48), about 12,900 um² at sign-off by the same offset; 13,096.2 um² without them (runs 46 and 47), 13,315.8 um² with the old tree and HB4xp67 (run 42), against 14,078.0 um² for release 1.0 (run 36); the flow's figure runs about 320 um² above sign-off's, so run 46 points to about 12,780 um² |
 | Power at TT on the workload (estimate) | 121.8 mW | at most 118.9 mW | 121.29 mW on run 37's routed layout, whose clock pads drew 6.34 mW (runs/baseline_cells.rst); not measured on a layout with the balanced tree |
 | Hold buffers, all stages | 16,121 in the rebuild (run 36) | at most 4,000 | 5,261 HB1xp67 in 306.7 um² (run 46), against 3,336 HB4xp67 in 340.3 um² (run 42): missed in count, smaller in area |
 | Skew among registers that exchange data, SS | 71.3 ps over all `clk` flops | about 40 ps | 91.7 ps over all `clk` flops with the old tree and 104.1 ps with the balanced one, with placement parasitics (runs 42 and 44); missed by three attempts (runs/recovery_tree.rst, section 7) |
 | Clock pads | 2,951 (run 36) | far fewer | 1,425 (run 44), and no dummy loads (215 in run 42) |
-| Routed layout before the ECO | setup -10.0 ps at SS, hold -1.8 ps at FF | met at every corner | setup +48.9 ps at SS; hold -12.0, -5.0 and -4.1 ps at SS, TT and FF on paths from ports only; 18 test-enable pins of clock gates up to 19 ps over their 320 ps slew limit at SS (run 42, old tree) |
-| Setup at SS at sign-off | +14.1 ps (+11.3 ps in run 35) | at least +25 ps | not measured; +49.3 ps after the hold stage (run 46), and +48.9 ps routed and extracted with the old tree (run 42) |
+| Routed layout before the ECO | setup -10.0 ps at SS, hold -1.8 ps at FF | met at every corner | met in run 48: setup +34.8, +174.0 and +245.3 ps and hold +22.0, +17.6 and +7.0 ps at SS, TT and FF, no pin over a slew or capacitance limit, and the ECO only swapped six cells for margin (+8.2 ps hold at FF); run 47: setup +33.3 ps at SS, hold -15.2, -6.0 and -4.1 ps at SS, TT and FF on one path from `scan_in[11]`, and nine pins of two nets up to 331.6 ps against the 320 ps slew limit, none of them a clock gate's SE pin; run 42: setup +48.9 ps at SS; hold -12.0, -5.0 and -4.1 ps at SS, TT and FF on paths from ports only; 18 test-enable pins of clock gates up to 19 ps over their 320 ps slew limit at SS (run 42, old tree) |
+| Setup at SS at sign-off | +14.1 ps (+11.3 ps in run 35) | at least +25 ps | not measured; +33.3 ps routed and extracted (run 47), +33.4 ps after the hold stage with the port-hold pass (run 48); +49.3 ps after the hold stage without it (run 46), and +48.9 ps routed and extracted with the old tree (run 42) |
 | CI | 23 min 46 s | at most 20 min | 52.8 min, passed, on a machine about 2.8 times slower per thread and shared with a routing run (run 41) |
 
 The changes so far are listed below, each with its record in
@@ -132,7 +132,20 @@ runs/recovery.rst or runs/recovery_tree.rst.
   any thread count (run 39), and every stage writes a digest of its outputs.
   Runs 42 and 46, two clean rebuilds on one machine, gave equal synthesis,
   floorplan, grid, global placement and placement, and runs 44 and 46
-  gave equal lower trees at four and eight threads.
+  gave equal lower trees at four and eight threads. Run 47, a third clean
+  rebuild on a faster machine, gave the same digests through the lower tree
+  and the same hold stage as run 46.
+- The hold stage repairs paths from input ports to 45 ps with setup kept
+  above 30 ps, splits nets of 32 loads or more over 175 ps of estimated
+  slew by their loads' positions, and buffers nets behind a hold cell over
+  220 ps (flow/late_repair.tcl): run 47's routed layout missed hold only on
+  a `scan_in` link, 34.3 ps below its estimate, and slew on two nets whose
+  slew grew 1.72 and 1.38 times from the estimate (run 48).
+- The ECO keeps registers at their size and clock nets as routed, splits a
+  net over the slew limit by its loads' positions, runs the router for at
+  most four passes, and falls back to the routed or swapped layout when the
+  router stops (run 47's router stopped on DRT-1231 and left no wire in the
+  database).
 
 ## RTL freeze
 
@@ -157,21 +170,30 @@ the outline as it is.
 
 ## Open items
 
-- Release 1.1 is not made. Run 46, a clean `make signoff` of commit
-  927f568 with every change above, was stopped in detailed routing; its
-  ECO, final stage, views and sign-off remain, then the release run of the
-  command. On this machine a clean rebuild takes about 4 hours to the final
-  layout and the sign-off about 3 more. The ECO's choice of layout changed
-  after that commit (a67418f) and has not run.
+- Release 1.1 is not made. Run 47, a clean rebuild of commit 4acffa8,
+  routed clean but missed hold on one `scan_in` link and slew on two nets,
+  which the ECO's swaps did not clear and its routed repair could not
+  route (runs/recovery_tree.rst, section 8). The hold stage now targets both
+  causes, and run 48's routed layout met setup, hold, slew and capacitance
+  at every corner before its ECO, which only swapped six cells (section 9);
+  its views and sign-off have not run. Its final layout holds 12,909.2 um²
+  of standard cells (an own count), 9.2 um² over the area goal, of which the
+  split buffers take 89.6 um² (runs/layout_run48.png). The release needs a
+  clean rebuild of the commit that holds these changes, `make signoff`
+  and the release run. A clean rebuild to the final layout takes
+  about 2 hours 10 minutes on this machine, detailed routing an hour of it;
+  the sign-off and the release run follow.
 - The power goal (118.9 mW) is not measured on any layout with the balanced
   tree. Run 37, with 2,951 pads, drew 121.29 mW at TT on the workload, 6.34
   mW of it in the pads (estimate).
 - The ECO's routed repair pass met the slew limits of run 42 but lost hold
-  (-37.2 ps), for a cause not yet found. The misses it was repairing are on
+  (-37.2 ps); registers could be resized there, which tears their clock
+  leaves, and they no longer can. Run 47's repair pass did not route. The
+  misses run 42's pass was repairing are on
   the test-enable net at the clock gates' SE pins, up to 339 ps against 320
   ps at SS once routed, which global routing's 25% margin did not prevent.
-- Hold cells number 5,261 in run 46, over the 4,000 aimed at, though their
-  area fell against run 42's larger cells.
+- Hold cells number 5,261 in runs 46 and 47 and 5,941 in run 48, over the
+  4,000 aimed at, though their area fell against run 42's larger cells.
 - Clock skew over all `clk` flops is 71.3 ps at SS in release 1.0 (run 33)
   against the 40 ps aimed at. Three changes to the tree missed that aim
   (91.7 to 104.1 ps with placement parasitics in runs 42 and 44), for the
@@ -192,7 +214,9 @@ the outline as it is.
   (run 37). Links from the `scan_in` ports moved by up to 64.6 ps, because
   a chain starts wherever its unit order puts it, far from its port. Run
   42's routed layout missed hold by 12.0 ps at SS on such a link
-  (`scan_in[11]`).
+  (`scan_in[11]`), and run 47's by 15.2 ps on the same one. The hold stage
+  now repairs paths from ports to 45 ps (run 48), against the 38.2 ps fall
+  seen in run 47, which does not cover run 37's 64.6 ps.
 - From an all-ones start the register-level model no longer stops on
   `colour_port_free`, whose row store now arms its assertions at the first
   reset, but it still reports assertion failures at its first edges in
