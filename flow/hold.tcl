@@ -39,11 +39,14 @@ set port_setup_ps     30
 # stage's estimate to run 47's routed extraction the slew of such nets grew
 # by up to 1.72 and 1.38 times, which puts either target near 300 ps against
 # the 320 ps limit. With 16 loads or more, 308 nets took 1,157 buffers
-# (run 48, first try).
+# (run 48, first try). A BUFx2 drives each group of at most 16 loads within
+# 40 um. In run 48 the BUFx4s there took 89.6 um2, and no split buffer's
+# output had less than 77 ps of estimated setup slack at SS, so the weaker
+# cell costs no miss.
 set wide_loads        32
 set wide_slew_ps      175
 set weak_slew_ps      220
-set split_buffer      BUFx4_ASAP7_75t_$primary
+set split_buffer      BUFx2_ASAP7_75t_$primary
 
 # ------------------------------------------------------------------------------
 # Design, corners and constraints
