@@ -109,6 +109,38 @@ proc step_sizes {registers masters target window_ps max_slew_ps rounds} {
   return $changed
 }
 
+# Steps every leaf cell whose driven pins are over the slew bar (SS) to the
+# next stronger master of its kind, for some rounds. Returns the number of
+# cells made stronger.
+proc strengthen_leaves {buffer_masters gate_masters max_slew_ps rounds} {
+  set db [ord::get_db]
+  set changed {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [clock_leaves] buffers gates
+    set stepped 0
+    foreach cell [concat $buffers $gates] {
+      set masters [expr {[string match ICG* [get_property $cell ref_name]] ? $gate_masters : $buffer_masters}]
+      set index [lsearch -exact $masters [get_property $cell ref_name]]
+      if {$index < 0 || $index == [llength $masters] - 1} {
+        continue
+      }
+      set out [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      lassign [arrival_and_slew [get_pins -of_objects $out -filter "direction==input"]] unused slew
+      if {$slew > $max_slew_ps} {
+        [sta::sta_to_db_inst $cell] swapMaster [$db findMaster [lindex $masters [expr {$index + 1}]]]
+        dict set changed [get_full_name $cell] 1
+        incr stepped
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "slew round %d: %d cells made stronger" $round $stepped]
+    if {$stepped == 0} {
+      break
+    }
+  }
+  return [dict size $changed]
+}
+
 # Leaf buffers and clock gates of the clock trees whose nets end on registers
 proc clock_leaves {} {
   set buffers {}

@@ -17,6 +17,7 @@ set tree_buffer       BUFx12_ASAP7_75t_$primary
 set leaf_masters      [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f} {string cat BUFx $size _ASAP7_75t_$primary}]
 set gate_masters      [lmap size {1 2 3 4 5} {string cat ICGx $size _ASAP7_75t_$primary}]
 set leaf_slew_ps      60
+set leaf_slew_bar_ps  70
 set pad_step_ps       30
 set target_share      0.9
 set setup_margin_ps   40
@@ -305,6 +306,17 @@ puts "leaf sizes: [step_sizes [registers_of $leaf_gates] $gate_masters $target 4
 detailed_placement
 estimate_parasitics -placement
 
+# The steps above judge a cell's slew before it is made weaker, and the pads
+# then slow the gates' input edges. In run 48 this left 132 gate copies
+# (ICGx1 with 15 registers, 113 ps at SS on this estimate) whose 1,495
+# register clock pins were up to 82.4 ps at TT once routed, against 60 ps.
+# The routed TT slew came out near 0.73 times this estimate, so a bar of
+# 70 ps here leaves about 9 ps. Leaves over it are made stronger before the
+# pads, which then balance them, and again after the pads.
+puts "leaf slew: [strengthen_leaves $leaf_masters $gate_masters $leaf_slew_bar_ps 4] cells made stronger before the pads"
+detailed_placement
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 # Pads
 # ------------------------------------------------------------------------------
@@ -316,6 +328,9 @@ estimate_parasitics -placement
 set step [pad_groups 1 $pad_step_ps]
 set step [pad_groups 2 $step]
 set step [pad_groups 3 $step]
+puts "leaf slew: [strengthen_leaves $leaf_masters $gate_masters $leaf_slew_bar_ps 4] cells made stronger after the pads"
+detailed_placement
+estimate_parasitics -placement
 
 # Chains along the finished leaves
 source flow/scan_restitch.tcl
