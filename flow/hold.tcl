@@ -34,16 +34,17 @@ set scan_margin_ps    5
 set port_margin_ps    45
 set port_setup_ps     30
 
-# Nets with 32 loads or more are held to an estimated slew of 175 ps, and
+# Nets with 64 loads or more are held to an estimated slew of 175 ps, and
 # nets behind a hold cell to 220 ps (flow/late_repair.tcl). From this
 # stage's estimate to run 47's routed extraction the slew of such nets grew
 # by up to 1.72 and 1.38 times, which puts either target near 300 ps against
-# the 320 ps limit. With 16 loads or more, 308 nets took 1,157 buffers
-# (run 48, first try). A BUFx2 drives each group of at most 16 loads within
-# 40 um. In run 48 the BUFx4s there took 89.6 um2, and no split buffer's
-# output had less than 77 ps of estimated setup slack at SS, so the weaker
-# cell costs no miss.
-set wide_loads        32
+# the 320 ps limit. Run 47 routed with no split, and its only wide net over
+# the limit had 86 loads. From 32 loads, 175 nets took 878 buffers in run
+# 48, and from 64 loads the same nets would take 326. A BUFx2 drives each
+# group of at most 16 loads within 40 um. No split buffer's output in run
+# 48 had less than 77 ps of estimated setup slack at SS, so the weaker cell
+# costs no miss.
+set wide_loads        64
 set wide_slew_ps      175
 set weak_slew_ps      220
 set split_buffer      BUFx2_ASAP7_75t_$primary
