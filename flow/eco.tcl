@@ -18,6 +18,12 @@ source flow/late_repair.tcl
 set setup_margin_ps   10
 set hold_margin_ps    10
 
+# Setup at SS is to have 25 ps at sign-off. With the stronger clock leaves
+# of the tree stage, the hold stage left the paths from the stream data
+# ports at +22.7 ps (run 50), behind hold cells that the port pass added, so
+# the swaps to a faster flavour aim at 30 ps, where no cell or wire is added.
+set setup_aim_ps      30
+
 # Percent of the slew and capacitance limits kept free
 set drive_margin_pct  10
 
@@ -130,7 +136,7 @@ set swaps [swap_slow_drivers]
 # few ps can come from global routing's own variation. A slower flavour on
 # the path's last cells covers it with no new cell or wire.
 incr swaps [swap_for_hold $hold_margin_ps $setup_margin_ps]
-incr swaps [swap_for_setup $setup_margin_ps $hold_margin_ps]
+incr swaps [swap_for_setup $setup_aim_ps $hold_margin_ps]
 set drive_swapped [drive_violations]
 set worst_swapped [worst_slack_all]
 puts "eco: $swaps cells swapped in place; $drive_swapped slew or capacitance misses and worst slack $worst_swapped ps left"
