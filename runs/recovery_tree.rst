@@ -435,7 +435,103 @@ and capacitance at every corner before its ECO. Its views and sign-off were
 not run in this session, so its area, power and other sign-off figures are
 the flow's own.
 
-10. Not Checked and Open
+10. Sign-off of Run 48's Layout (Run 49)
+=========================================
+
+The sign-off command ran on run 48's final layout (commit 3f04ce0) in two
+groups of checks, each with ``--only`` and a folder of its own. Every check
+that ran passed but two:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1336 s
+           fail slew/func/TT: 82.439 ps (at most 60), g_slice[6].u_cost_slice.g_item[0].item_q[19]_reg/CLK; 1495 of 15417 pins over
+   FAIL  goals
+           fail cell_area_um2: 12909 (at most 12900)
+   figures: ... cell_area_um2=12909 power_mw=117.59 period_ns=1 setup_slack_ns=0.037223 hold_slack_ns=0.008249
+
+The checks that passed were placement, parasitics, electrical, slack,
+corners, exceptions, sdc, power, size, structure, equiv, crossings, grid
+and lvs. The own checks floorplan-final, vt-mix-final, scan-chains and
+xprop passed on the same layout. Gate-level simulation, routing, IR drop,
+DRC and the rest were not run on it.
+
+All 1,495 register clock pins over the limit lie behind 132 gate copies,
+127 of them ICGx1 with 15 registers and five ICGx2 with 9 to 12. The tree
+stage's balance makes an early gate weaker when the slew at its registers is
+under 60 ps at SS, but it judges the slew before the step, and the pads
+then slow the gates' input edges. On the tree stage's estimate these gates
+drove their registers with up to 119.0 ps at SS (``gatecopy_368``), and 370
+gates had become ICGx1. Routed and at TT, ``gatecopy_928`` gave 82.4 ps
+where the estimate had 113.0 ps, about 0.73 times.
+
+Power came to 117.59 mW at TT on the workload, under the 118.9 mW goal,
+and was the first power figure of a layout with the balanced tree. The
+table splits it as the power check reports it.
+
+.. table:: Power at TT on the workload, run 49 (mW, estimate)
+
+   ======================  ==========
+   Part                    Run 49
+   ======================  ==========
+   Total                   117.59
+   Macros (configured)     92.81
+   Clock network           8.91
+   Sequential              8.74
+   Combinational           7.14
+   Leakage                 2.96
+   ======================  ==========
+
+The standard cells and clock draw 24.8 mW against release 1.0's 29.0 mW.
+Setup at SS was +37.2 ps and hold +8.2 ps at FF.
+
+11. Stronger Clock Leaves and Fewer Splits (Run 50)
+===================================================
+
+Three changes answer run 49:
+
+- The tree stage steps every clock leaf whose registers see more than 70 ps
+  of estimated slew at SS to the next stronger cell of its kind, before
+  the pads (which then balance it) and again after them (commit eee64d5).
+  At 0.73 times the estimate, 70 ps stands for about 51 ps routed at TT.
+- The hold stage splits wide nets with BUFx2 in place of BUFx4 (commit
+  a449458). No split buffer's output in run 48 had less than 77 ps of
+  estimated setup slack at SS.
+- The hold stage splits only nets of 64 loads or more (commit ba13dc4).
+  Run 47 routed with no split, and the only wide net over the slew limit
+  had 86 loads.
+
+Run 50 ran the tree, global routing and hold stages of these commits on
+run 47's lower tree (eight threads). The table compares it with run 48.
+
+.. table:: Tree and hold stages, runs 48 and 50
+
+   ==================================  ==================  ==================
+   Figure                              Run 48              Run 50
+   ==================================  ==================  ==================
+   Leaves made stronger                0                   362
+   Pads                                1,425               1,704
+   Flow area after the tree            13,014.2 um2        13,041.0 um2
+   Wide nets split, buffers            175, 878            42, 334
+   Flow area after the hold stage      13,226.0 um2        13,177.4 um2
+   Instances after the hold stage      98,774              98,364
+   Setup SS after the hold stage       +33.4 ps            +22.7 ps
+   Hold SS / TT / FF (ps)              +29.3/+19.3/+10.9   +20.3/+20.2/+11.0
+   ==================================  ==================  ==================
+
+The stronger leaves come early, and the pads that bring them to the target
+cost 26.8 um2 after the tree; the smaller and fewer split buffers give
+back 75.4 um2 in all, so the hold stage ends 48.6 um2 below run 48, which
+points to about 12,861 um2 at sign-off.
+
+Setup fell to +22.7 ps at SS on paths from the stream data ports
+(``right_data[21]`` to ``u_input.g_stream[1].hold_terms_q[6]``), whose
+capture clock now arrives at 375.8 ps against the 448.8 ps mean that the
+port budgets count from, behind the hold cells of the port pass. The ECO
+therefore swaps cells on paths under 30 ps at SS to a faster flavour
+(commit 1fdeb92), which adds no cell or wire.
+
+12. Not Checked and Open
 ========================
 
 - No layout of this series was signed off, and none has a power figure on

@@ -70,6 +70,8 @@ synthesized netlist up to run 7 and instances of the layout after it.
    46   hold stage          2      97,210   13,096        +49.3   0.0     +10.9    0         n/a     recovery_tree.rst
    47   routed, ECO stopped 2      97,210   13,096        +33.3   0.0     -4.1     0         0       recovery_tree.rst
    48   routed, ECO swaps   2      98,774   13,226        +34.8   0.0     +8.2     0         0       recovery_tree.rst
+   49   sign-off, groups    2      87,886   12,909        +37.2   n/a     +8.2     n/a       n/a     recovery_tree.rst
+   50   hold stage          2      98,364   13,177        +22.7   0.0     +11.0    0         n/a     recovery_tree.rst
    ===  ==================  =====  =======  ============  ======  ======  =======  ========  ======  ===================
 
 Areas are the standard-cell area of the netlist or layout that the cell count
