@@ -57,7 +57,7 @@ described in the verification plan (*Agouti-CBCA Verification Plan*).
                    while the last three words of the frame were    back end is empty, then the copy is made
                    still in the scanline and winner units
    R12   medium    The asynchronous assertion of the reset         Two plain flip-flops after each reset           slack check of sign-off run
-                   synchronizer reached synchronous-reset          synchronizer distribute the reset, so           33, routed and extracted,
+                   synchronizer reached synchronous-reset          synchronizer distribute the reset, so           52, routed and extracted,
                    registers untimed, on different edges           assertion and release are both timed            setup and hold met at every
                                                                                                                    corner in both modes
    ====  ========  ==============================================  ==============================================  ==============================

@@ -8,9 +8,9 @@ PVT Monitor: IR Drop and Interface Slack
 =============================================
 
 This note gives chip integration the supply drop and the timing margins at
-the embedded PVT monitor ``u_pvt_monitor`` of the release layout, run 32,
-from the sign-off run 33 of ``make signoff`` on a clean checkout of commit
-cad0925 (*Release 1.0, Runs 31 to 34*), which ended SIGNOFF PASS.
+the embedded PVT monitor ``u_pvt_monitor`` of the release 1.1 layout, run
+51, from the sign-off run 52 of ``make signoff`` on a clean checkout of
+commit 1fdeb92 (*Release 1.1, Runs 51 to 53*), which ended SIGNOFF PASS.
 
 1. Placement and Supply
 =======================
@@ -30,23 +30,23 @@ power of a simulated workload (the bench's ``workload`` run at 1.0 GHz,
 drop at the monitor's supply pins is read from the solver's voltages by the
 project's own check (``make monitor-ir``).
 
-.. table:: Static IR drop, run 33
+.. table:: Static IR drop, run 52
 
    =========================  ===========  ==========  ===========
    Point                      Drop         Share       Limit
    =========================  ===========  ==========  ===========
-   VDD, worst on the rail     7.21 mV      1.03%       2%
-   VSS, worst on the rail     8.41 mV      1.20%       2%
-   VDD at the monitor         1.27 mV      0.18%       1%
-   VSS at the monitor         0.65 mV      0.09%       1%
+   VDD, worst on the rail     8.40 mV      1.20%       2%
+   VSS, worst on the rail     7.66 mV      1.09%       2%
+   VDD at the monitor         1.17 mV      0.17%       1%
+   VSS at the monitor         0.60 mV      0.09%       1%
    =========================  ===========  ==========  ===========
 
-The block draws 121.8 mW on the workload, 92.8 mW of it in the macros. The
+The block draws 117.8 mW on the workload, 92.8 mW of it in the macros. The
 SRAMs' power is the figure that the sign-off configuration states for each
 macro, and the monitor's 0.3 mW likewise, so the power and the drop are
-estimates. The rails' worst points lie at the clock buffers
-``clkbuf_4_5_0_clk`` (VDD, at (90.5, 204.9) um) and
-``clkbuf_leaf_81_clk`` (VSS, at (262.2, 225.7) um), away from the monitor.
+estimates. The rails' worst points both lie at the clock buffer
+``clkbuf_4_5_0_clk`` (VDD at (90.45, 201.15) um, VSS at (90.45, 201.42)
+um), away from the monitor.
 The drop at the chip's bumps comes on top: the sources here are ideal.
 
 3. Interface Slack
@@ -58,26 +58,26 @@ the project's own views of the monitor (``views/pvt_monitor_*.lib``). The
 figures below are from ``make monitor-report``: one OpenROAD session for each
 mode and corner, with the final SPEF.
 
-.. table:: Worst slack at the monitor's pins, run 33
+.. table:: Worst slack at the monitor's pins, run 52
 
    =====  ======  ================  ===========  ==========
    Mode   Corner  Pins              Setup        Hold
    =====  ======  ================  ===========  ==========
-   func   SS      inputs (5)        3,664.5 ps   82.6 ps
-   func   SS      outputs (18)      3,374.5 ps   164.2 ps
-   func   FF      inputs (5)        3,753.2 ps   25.7 ps
-   func   FF      outputs (18)      3,617.4 ps   72.8 ps
-   shift  SS      inputs (5)        9,664.5 ps   82.6 ps
-   shift  SS      outputs (18)      9,374.5 ps   164.2 ps
-   shift  FF      inputs (5)        9,753.2 ps   25.7 ps
-   shift  FF      outputs (18)      9,617.4 ps   72.8 ps
+   func   SS      inputs (5)        3,602.2 ps   79.9 ps
+   func   SS      outputs (18)      3,412.4 ps   145.4 ps
+   func   FF      inputs (5)        3,724.6 ps   28.7 ps
+   func   FF      outputs (18)      3,629.9 ps   59.8 ps
+   shift  SS      inputs (5)        9,602.2 ps   79.9 ps
+   shift  SS      outputs (18)      9,412.4 ps   145.4 ps
+   shift  FF      inputs (5)        9,724.6 ps   28.7 ps
+   shift  FF      outputs (18)      9,629.9 ps   59.8 ps
    =====  ======  ================  ===========  ==========
 
-The worst inputs are ``start`` from ``u_pvt_if.start_q`` (setup) and
-``sel[3]`` from ``u_pvt_if.sel_q`` (hold); the worst outputs are ``done`` to
+The worst inputs are ``sel[1]`` from ``u_pvt_if.sel_q`` (setup) and
+``start`` from ``u_pvt_if.start_q`` (hold); the worst outputs are ``done`` to
 ``u_pvt_if.done_q`` (setup) and ``count[8]`` to ``u_pvt_if.count_q[8]``
 (hold). Setup and hold are met at both corners in both modes. The tightest
-figure is hold at FF, 25.7 ps on ``sel[3]``, against the monitor's 15 ps
+figure is hold at FF, 28.7 ps on ``start``, against the monitor's 15 ps
 hold requirement already counted in it.
 
 4. Not Covered

@@ -598,11 +598,15 @@ its load. The buffers one level above the leaves, the leaf buffers (BUFx2 to
 BUFx16f) and the gate copies (ICGx1 to ICGx5) are therefore sized in that
 order, each so that the mean arrival of its registers comes near the arrival
 that 90% of the registers reach, as long as the clock slew at its pins stays
-under 60 ps at SS. Each group of registers still early is then padded with
+under 60 ps at SS. A leaf whose registers then see more than 70 ps of
+estimated slew at SS is made one size stronger, until none is over, because
+the routed slew at TT comes to about 0.73 times that estimate against a
+60 ps limit. Each group of registers still early is then padded with
 BUFx2 cells, at the gate's clock pin or between an ungated leaf and its
 flops, towards that same arrival, which is fixed before the first of three
 rounds. SRAM clock pins are never padded, since a small buffer driving them
-is slow. The port budgets are read again
+is slow. The leaves over the slew bar are checked again after the pads,
+whose slower edges reach the gates' clock pins. The port budgets are read again
 once the tree exists, so that they count from the registers' mean arrival.
 
 11. Floorplan

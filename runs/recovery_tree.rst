@@ -333,12 +333,12 @@ on two nets; no SE pin of a clock gate was among them (run 42 had 18).
 
 .. table:: Slew of run 47's two nets over the limit, SS (ps, fF)
 
-   ========  ======================================  =========  ======  ==========  ==========
-   Net       Driver and loads                        Hold stage Routed  Wire, hold  Wire, routed
-   ========  ======================================  =========  ======  ==========  ==========
-   net10980  BUFx10, 86 loads                        187.2      322.8   21.8        22.4
-   net18508  hold cell HB1xp67, one load 50 um away  239.3      331.6   8.2         12.2
-   ========  ======================================  =========  ======  ==========  ==========
+   ========  ======================================  ==========  ======  ==========  ============
+   Net       Driver and loads                        Hold stage  Routed  Wire, hold  Wire, routed
+   ========  ======================================  ==========  ======  ==========  ============
+   net10980  BUFx10, 86 loads                        187.2       322.8   21.8        22.4
+   net18508  hold cell HB1xp67, one load 50 um away  239.3       331.6   8.2         12.2
+   ========  ======================================  ==========  ======  ==========  ============
 
 Both had passed global routing's repair at its 25% margin; their slew grew
 1.72 and 1.38 times from the estimate to the extraction. For the paths from
@@ -373,16 +373,16 @@ hold stage again on run 47's global routing, three times.
 
 .. table:: Hold stage of runs 47 and 48 (ps, um2)
 
-   ================================  ===========  ===========  ===========  ===========
-   Figure                            Run 47       48, first    48, second   48, third
-   ================================  ===========  ===========  ===========  ===========
-   Wide nets split / buffers         none         295 / 1,157  175 / 878    175 / 878
-   Hold-cell nets buffered           none         1            3            3
-   Setup SS                          +49.3        +6.8         +6.8         +33.4
-   Hold SS / FF                      +19.0/+10.9  -197.8/-147.1  +29.3/+10.9  +29.3/+10.9
-   Instances                         97,210       98,487       98,769       98,774
-   Flow area                         13,096.2     13,221.4     13,225.7     13,226.0
-   ================================  ===========  ===========  ===========  ===========
+   ================================  =============  ==============  =============  =============
+   Figure                            Run 47         48, first       48, second     48, third
+   ================================  =============  ==============  =============  =============
+   Wide nets split / buffers         none           295 / 1,157     175 / 878      175 / 878
+   Hold-cell nets buffered           none           1               3              3
+   Setup SS                          +49.3          +6.8            +6.8           +33.4
+   Hold SS / FF                      +19.0/+10.9    -197.8/-147.1   +29.3/+10.9    +29.3/+10.9
+   Instances                         97,210         98,487          98,769         98,774
+   Flow area                         13,096.2       13,221.4        13,225.7       13,226.0
+   ================================  =============  ==============  =============  =============
 
 The first try split nets from 16 loads, and its port pass set aside every
 path from a register by an exception that, when taken off, also took off
@@ -534,24 +534,22 @@ therefore swaps cells on paths under 30 ps at SS to a faster flavour
 12. Not Checked and Open
 ========================
 
-- No layout of this series was signed off, and none has a power figure on
-  the workload. The power goal rests on run 37's 6.34 mW of clock pads,
-  which the balanced tree halves in count, and is not measured.
+- Run 49 measured the first power figure of this series (117.59 mW) and
+  ran the sign-off's checks in groups; gate-level simulation, routing, IR
+  drop and DRC were not run on run 48's layout. Release 1.1's own sign-off
+  is recorded in *Release 1.1, Runs 51 to 53*.
 - The ECO's split and its bounded routing (commits 8a27caf and 31cf04c)
   have not ended on a routed layout: run 47's repair pass stopped in the
-  router, and run 48 needed no repair. Whether a routed repair can end
-  clean on this block is open.
-- Run 48's layout was not taken through the final stage's reports, the
-  views or the sign-off in this session, so its power, IR drop, DRC, LVS
-  and gate-level figures are not known.
-- Run 48's area cost of the slew targets (129.8 um2) puts the standard-cell
-  area of its final layout at 12,909.2 um2, 9.2 um2 over the 12,900 um2
-  goal. A smaller split buffer (BUFx2 in place of BUFx4 would save about
-  25 um2) or fewer split nets was not tried. The targets rest on two nets of one
-  run; their spread over other layouts is not known.
-- The hold cells (5,261 in runs 46 and 47, 5,941 in run 48) exceed the
-  4,000 aimed at. Their classes by path were not counted on these databases.
+  router, and runs 48 and 51 needed no repair.
+- The slew targets of the hold stage rest on two nets of one run. Run 50
+  split only nets of 64 loads or more, on run 47's evidence that no
+  narrower net went over the limit once routed.
+- The hold cells (5,261 in runs 46 and 47, 5,941 in run 48, 5,802 in run
+  51) exceed the 4,000 aimed at.
 - The skew aim was missed (section 7).
 - Hold at SRAM pins rests on the typical-only SRAM views and is an estimate.
 - Run 44's tree-stage database was written before its stage stopped on the
   changed script; its later stages read it as it was.
+- A sign-off run of run 48's layout beside a detailed routing run took the
+  machine out of memory, and the kernel killed the router of run 51
+  (*Release 1.1, Runs 51 to 53*, section 1).

@@ -68,10 +68,13 @@ synthesized netlist up to run 7 and instances of the layout after it.
    44   hold stage          2      95,476   13,149        -1.8    -1.8    +11.9    0         n/a     recovery_tree.rst
    45   hold cell probe     2      n/a      n/a           n/a     n/a     n/a      n/a       n/a     recovery_tree.rst
    46   hold stage          2      97,210   13,096        +49.3   0.0     +10.9    0         n/a     recovery_tree.rst
-   47   routed, ECO stopped 2      97,210   13,096        +33.3   0.0     -4.1     0         0       recovery_tree.rst
+   47   routed, ECO stop    2      97,210   13,096        +33.3   0.0     -4.1     0         0       recovery_tree.rst
    48   routed, ECO swaps   2      98,774   13,226        +34.8   0.0     +8.2     0         0       recovery_tree.rst
    49   sign-off, groups    2      87,886   12,909        +37.2   n/a     +8.2     n/a       n/a     recovery_tree.rst
    50   hold stage          2      98,364   13,177        +22.7   0.0     +11.0    0         n/a     recovery_tree.rst
+   51   clean rebuild       2      98,364   13,177        +43.5   0.0     +6.2     0         0       release_1_1.rst
+   52   sign-off, clean     2      87,476   12,861        +41.6   n/a     +6.2     n/a       0       release_1_1.rst
+   53   release sign-off    2      87,476   12,861        +41.6   n/a     +6.2     n/a       0       release_1_1.rst
    ===  ==================  =====  =======  ============  ======  ======  =======  ========  ======  ===================
 
 Areas are the standard-cell area of the netlist or layout that the cell count
@@ -136,3 +139,12 @@ flow's own figure after the hold stage. Run 43 probed the tree stage's pads on r
 run 44 ran the changed tree, global routing and hold stages on run 42's
 placement, and run 45 repeated the tree stage's hold repair on run 42's tree
 with another delay cell.
+Run 49 is the sign-off command on run 48's final layout in two groups of
+checks (``--only``); its cell count and area are sign-off's. Run 50 ran the
+tree, global routing and hold stages of commits eee64d5 to 1fdeb92 on run
+47's lower tree, and its figures are the hold stage's, with the flow's own
+area. Run 51 is the clean ``make signoff`` of release 1.1 through the
+views; its instance count and area are the hold stage's (flow area) and its
+slacks the ECO's extraction of the routed layout. Run 52 is that command's
+sign-off run and run 53 the release run (``--release``) on the same build,
+with sign-off's standard-cell area.
