@@ -63,20 +63,24 @@ module cbca
   // ==========================================================================
 
   logic core_rst_n;
+  logic core_port_rst_n;
   logic apb_rst_n;
+  logic apb_port_rst_n;
 
   cbca_reset_sync u_reset_sync_core (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (core_rst_n)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .reset_n_out  (core_rst_n),
+    .port_reset_n (core_port_rst_n)
   );
 
   cbca_reset_sync u_reset_sync_apb (
-    .clk         (pclk),
-    .rst_n       (presetn),
-    .test_mode   (test_mode),
-    .reset_n_out (apb_rst_n)
+    .clk          (pclk),
+    .rst_n        (presetn),
+    .test_mode    (test_mode),
+    .reset_n_out  (apb_rst_n),
+    .port_reset_n (apb_port_rst_n)
   );
 
   // ==========================================================================
@@ -239,6 +243,7 @@ module cbca
   cbca_input u_input (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (core_port_rst_n),
     .scan_en           (scan_en),
     .left_valid        (left_valid),
     .left_ready        (left_ready),
@@ -525,6 +530,7 @@ module cbca
   cbca_output u_output (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (core_port_rst_n),
     .scan_en       (scan_en),
     .word_valid    (word_valid),
     .word_data     (word_data),
@@ -550,6 +556,7 @@ module cbca
   cbca_apb u_apb (
     .pclk              (pclk),
     .presetn           (apb_rst_n),
+    .port_presetn      (apb_port_rst_n),
     .paddr             (paddr),
     .psel              (psel),
     .penable           (penable),

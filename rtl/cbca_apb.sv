@@ -8,6 +8,7 @@ module cbca_apb
 (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        port_presetn,
 
   // APB
   // Address bits 1:0 and the unused data bits are ignored by the map.
@@ -156,7 +157,7 @@ module cbca_apb
       pslverr_q <= 1'b0;
       prdata_q  <= '0;
     end else begin
-      pready_q <= 1'b1;
+      pready_q <= port_presetn;
       if (act) begin
         acted_q   <= 1'b1;
         pslverr_q <= error;

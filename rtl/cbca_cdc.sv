@@ -205,17 +205,29 @@ module cbca_cdc (
   );
 
   // Acknowledge, reload request and loaded flag
+  // The reload request rises in the first cycle after the core's reset, so
+  // that the APB side keeps taking shadow writes and commits while the core
+  // is held in reset.
+  logic core_reset_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_ack_q    <= 1'b0;
-      reload_q     <= 1'b1;
-      cfg_loaded_q <= 1'b0;
-    end else if (cfg_load) begin
-      cfg_ack_q    <= 1'b1;
       reload_q     <= 1'b0;
-      cfg_loaded_q <= 1'b1;
-    end else if (!cfg_request_sync) begin
-      cfg_ack_q    <= 1'b0;
+      cfg_loaded_q <= 1'b0;
+      core_reset_q <= 1'b1;
+    end else begin
+      core_reset_q <= 1'b0;
+      if (cfg_load) begin
+        cfg_ack_q    <= 1'b1;
+        reload_q     <= 1'b0;
+        cfg_loaded_q <= 1'b1;
+      end else begin
+        if (core_reset_q)
+          reload_q <= 1'b1;
+        if (!cfg_request_sync)
+          cfg_ack_q <= 1'b0;
+      end
     end
   end
 
@@ -262,8 +274,11 @@ module cbca_cdc (
   // ==========================================================================
 
   // Events since the last snapshot
-  // The counts travel as increments and add up on the APB side, so that a
-  // reset of rst_n alone leaves FRAME_COUNT and DROP_COUNT unchanged.
+  // The counts travel as increments and add up on the APB side. This side
+  // clears only while both resets are asserted, so that events and a
+  // snapshot in flight outlive a reset of rst_n alone.
+  logic        apb_running;
+  logic        status_rst_n;
   logic [15:0] frame_events_q;
   logic [15:0] drop_events_q;
   logic        sync_events_q;
@@ -275,37 +290,34 @@ module cbca_cdc (
   logic        snapshot_ack_q;
   logic        snapshot_ack_sync;
   logic        snapshot_now;
-  logic [3:0]  snapshot_wait_q;
 
   logic        status_hold_busy_q;
   logic [15:0] status_hold_frames_q;
   logic [15:0] status_hold_drops_q;
   logic        status_hold_sync_error_q;
 
+  cbca_sync u_sync_apb_reset (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (presetn),
+    .q     (apb_running)
+  );
+
+  assign status_rst_n = rst_n || apb_running;
+
   cbca_sync u_sync_status_ack (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (status_rst_n),
     .d     (snapshot_ack_q),
     .q     (snapshot_ack_sync)
   );
 
-  // First snapshot after reset
-  // The hold registers wait 16 cycles after rst_n, because the APB side may
-  // still be copying them for a request that the reset has just dropped.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      snapshot_wait_q <= '0;
-    else if (snapshot_wait_q != 4'hF)
-      snapshot_wait_q <= snapshot_wait_q + 4'd1;
-  end
-
-  assign snapshot_now = snapshot_wait_q == 4'hF
-                     && !snapshot_strobe_q && !snapshot_request_q && !snapshot_ack_sync;
+  assign snapshot_now = !snapshot_strobe_q && !snapshot_request_q && !snapshot_ack_sync;
   assign drops_now    = 2'(left_drop) + 2'(right_drop);
   assign drop_sum     = (snapshot_now ? 17'd0 : {1'b0, drop_events_q}) + 17'(drops_now);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!status_rst_n) begin
       snapshot_strobe_q  <= 1'b0;
       snapshot_request_q <= 1'b0;
       frame_events_q     <= '0;

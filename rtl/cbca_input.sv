@@ -6,6 +6,7 @@
 module cbca_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // Left pixels
@@ -208,7 +209,7 @@ module cbca_input (
                         && !(fresh_q && hold_sof_q);
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!rst_n || !port_rst_n)
         ready_q <= 1'b0;
       else
         ready_q <= accept_enable && (run_ready || discard_ready || seek_ready);

@@ -8,6 +8,7 @@ module cbca_output
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // Output word
@@ -92,7 +93,7 @@ module cbca_output
   assign valid_shift = word_valid ? entry_valid_q : {1'b0, entry_valid_q[FIFO_DEPTH-1:1]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || !port_rst_n)
       entry_valid_q <= '0;
     else
       entry_valid_q <= transfer ? valid_shift : valid_hold;

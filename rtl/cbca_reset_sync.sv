@@ -7,7 +7,8 @@ module cbca_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic reset_n_out
+  output logic reset_n_out,
+  output logic port_reset_n
 );
 
   logic [1:0] async_q;
@@ -33,5 +34,11 @@ module cbca_reset_sync (
     pipe_q <= {pipe_q[0], release_n};
 
   assign reset_n_out = pipe_q[1];
+
+  // Port handshake reset
+  // The registers that drive ready and valid ports clear from the first
+  // stage, so they fall on the edge at which the distributed reset asserts
+  // and no port completes a transfer with the logic behind it in reset.
+  assign port_reset_n = pipe_q[0];
 
 endmodule

@@ -92,8 +92,8 @@ reason = "four-phase configuration handshake with its mirror, and the reload req
 [[crossing]]
 scheme = "synchroniser"
 from   = ["*"]
-to     = ["u_cdc.u_sync_status_request.meta_q*", "u_cdc.u_sync_status_ack.meta_q*"]
-reason = "four-phase status handshake, request on clk and acknowledge on pclk"
+to     = ["u_cdc.u_sync_status_request.meta_q*", "u_cdc.u_sync_status_ack.meta_q*", "u_cdc.u_sync_apb_reset.meta_q*"]
+reason = "four-phase status handshake, request on clk and acknowledge on pclk, and the APB reset level that lets the core side clear only at power-up"
 
 [[crossing]]
 scheme = "synchroniser"

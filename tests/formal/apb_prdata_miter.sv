@@ -5,7 +5,7 @@
 
 module miter (
   input  logic        pclk,
-  input  logic        presetn,
+  input  logic        port_presetn,
   input  logic [11:0] paddr,
   input  logic        psel,
   input  logic        penable,
@@ -22,11 +22,17 @@ module miter (
   input  logic        pvt_done,
   input  logic        pvt_alarm
 );
+  // Distributed reset, one pclk edge behind the port handshake reset
+  logic presetn = 1'b0;
+
+  always @(posedge pclk)
+    presetn <= port_presetn;
+
   localparam int OUT = 32 + 1 + 1 + 1 + 1 + 9 + 4 + 4 + 5 + 7 + 8 + 10 + 10 + 4 + 1 + 1 + 4;
   logic [OUT-1:0] a, b;
 
   cbca_apb u_orig (
-    .pclk, .presetn, .paddr, .psel, .penable, .pwrite, .pwdata,
+    .pclk, .presetn, .port_presetn, .paddr, .psel, .penable, .pwrite, .pwdata,
     .prdata (a[31:0]), .pready (a[32]), .pslverr (a[33]),
     .commit_request (a[34]), .commit_pending, .ctrl_enable (a[35]),
     .shadow_frame_rows (a[44:36]), .shadow_wh (a[48:45]), .shadow_wl (a[52:49]), .shadow_th (a[57:53]),
@@ -36,7 +42,7 @@ module miter (
   );
 
   cbca_apb_mutant u_mutant (
-    .pclk, .presetn, .paddr, .psel, .penable, .pwrite, .pwdata,
+    .pclk, .presetn, .port_presetn, .paddr, .psel, .penable, .pwrite, .pwdata,
     .prdata (b[31:0]), .pready (b[32]), .pslverr (b[33]),
     .commit_request (b[34]), .commit_pending, .ctrl_enable (b[35]),
     .shadow_frame_rows (b[44:36]), .shadow_wh (b[48:45]), .shadow_wl (b[52:49]), .shadow_th (b[57:53]),
@@ -63,7 +69,7 @@ module miter (
 
   always @(*) begin
     if (!started)
-      assume (!presetn);
+      assume (!port_presetn);
     if (started) begin
 `ifndef NO_SETUP_RULE
       // A setup phase lasts one cycle and is followed by the access phase
