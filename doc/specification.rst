@@ -68,7 +68,11 @@ because ASAP7 has no scan flip-flop with an asynchronous reset. In
 every reset.
 
 The distributed reset asserts 2 to 3 edges after the port falls and releases
-4 edges after the port rises. A reset of ``rst_n`` alone:
+4 edges after the port rises. The registers that drive ``left_ready``,
+``right_ready``, ``disp_valid`` and ``pready`` also clear from the first plain
+flip-flop, so these outputs fall on the edge at which the distributed reset
+asserts, and no port completes a transfer while the logic behind it is in
+reset. A reset of ``rst_n`` alone:
 
 * empties the datapath, the holding registers and the output FIFO,
 * holds ``left_ready``, ``right_ready`` and ``disp_valid`` low,
@@ -146,7 +150,9 @@ stream has a one-pixel holding register. A stream is in one of four states.
    ========  =================================================================
    State     Action
    ========  =================================================================
-   seek      discards pixels until one with ``sof``, which is held as (0, 0)
+   seek      takes pixels only while a frame can start (ENABLE set, flush
+             done, back end empty, no configuration copy outstanding),
+             discarding them until one with ``sof``, which is held as (0, 0)
    run       takes the next pixel as the expected (x, y)
    discard   after a missing ``eol``, discards pixels up to and including the
              next ``eol``
@@ -155,7 +161,8 @@ stream has a one-pixel holding register. A stream is in one of four states.
    ========  =================================================================
 
 A stream leaves the last pixel of a frame in state seek. Marker faults are
-resolved per stream, and each one sets ``STATUS.SYNC_ERR``.
+resolved per stream, and each one sets ``STATUS.SYNC_ERR``. Discards in seek,
+the dropped held pixel included, set no SYNC_ERR.
 
 * A ``sof`` in state run closes the frame early. The rest of the frame is
   padded, and the ``sof`` pixel is held as (0, 0) of the next frame.
@@ -526,7 +533,10 @@ with ``PSLVERR``.
 When ``rst_n`` is released, the core raises a reload request, which the APB
 unit answers with the same handshake on the unchanged committed bank. The core
 accepts no pixel until that copy is done, so a reset of the core alone keeps
-the committed configuration, and a half-written shadow set is never used.
+the committed configuration, and a half-written shadow set is never used. The
+request rises only in the first cycle after the reset, so the handshake stays
+idle while ``rst_n`` is held low, and shadow writes and a commit made then are
+taken and copied after the release.
 
 A reset of ``presetn`` drops the request. The core mirrors its synchronized
 request back, and the committed bank takes its reset values only after that
@@ -535,7 +545,11 @@ changing bus. The core's working configuration is not touched.
 
 Status crosses the other way by the same kind of handshake. The core places a
 snapshot in hold registers and raises a request. The APB unit copies it and
-acknowledges. Sticky events (sync error, drop-count overflow) are collected in
+acknowledges. The counts travel as increments since the last snapshot and add
+up on the APB side. The core side of this handshake clears only while both
+resets are asserted, seen through a synchronized copy of the APB reset, so
+events and a snapshot in flight reach the APB side after a reset of ``rst_n``
+alone. Sticky events (sync error, drop-count overflow) are collected in
 the core between snapshots and are ORed into the sticky ``STATUS`` bits on the
 APB side. ``CTRL.ENABLE`` reaches the core through a two-flop synchronizer as a
 level that is sampled only between frames.
