@@ -70,7 +70,10 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=extremes",
-      "+test=apb"
+      "+test=apb",
+      "+test=reset_events",
+      "+test=reset_config",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/specification.rst",
