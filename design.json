@@ -71,9 +71,8 @@
       "+test=apb_reset",
       "+test=extremes",
       "+test=apb",
-      "+test=reset_events",
       "+test=reset_config",
-      "+test=reset_ports"
+      "+test=reset_traffic"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,9 +35,8 @@ described in the verification plan (*Agouti-CBCA Verification Plan*).
                    good                                            padding; early and missing ``eol`` pad or
                                                                    discard within the line
    R5    medium    A reset of one domain lost the configuration,   The core reloads the committed bank after its   bench runs ``core_reset`` and
-                   or a presetn during a pending commit let the    reset; the bank is reset only when the          ``apb_reset``, ``reset_config``,
-                   core copy a changing bus                        handshake is idle                               ``reset_events`` and
-                                                                                                                   ``reset_ports``
+                   or a presetn during a pending commit let the    reset; the bank is reset only when the          ``apb_reset``, ``reset_config`` and
+                   core copy a changing bus                        handshake is idle                               ``reset_traffic``
    R6    medium    Six right-luma rows and the incoming row need   The incoming row overwrites the oldest in       SRAM wrapper assertion in every
                    280 words of a 256-word macro                   place, each word after its last read, in 240    run; census compared through
                                                                    words                                           every multi-row run

@@ -89,7 +89,7 @@ frame can pass on data left over from the first.
 3. Runs
 =======
 
-The testbench has the runs below. The first thirteen are the sign-off's list,
+The testbench has the runs below. The first twelve are the sign-off's list,
 one plusargs entry each. The ``frame480`` run is kept for a long check outside
 that list. Every run has its own watchdog, set a little above its normal
 length.
@@ -146,25 +146,26 @@ length.
                                    pixels per stream without ``sof``  ignored address bits; back-to-back accesses;
                                                                       PVT conversions, restart and alarm; DROP_COUNT
                                                                       saturation at 0xFFFF, OVERFLOW set and cleared
-   ``test=reset_events``           case small; 92 left pixels         DROP_COUNT up by 92, FRAME_COUNT up by 1 and     R5
-                                   without ``sof``, then one frame,   SYNC_ERR set after each reset, read twice
-                                   then a left line ended by ``eol``
-                                   at x = 100; ``rst_n`` low for 4
-                                   cycles 2 to 6 cycles after each
-                                   event, with no APB access between
    ``test=reset_config``           cases extremes_low, then           no ``pslverr`` and every write read back;        R5
                                    extremes; ``rst_n`` held for 8     COMMIT_PENDING 0 before the commit; the first
                                    and then 400 cycles; shadow        frame after the release on the new set, word
                                    writes and CTRL = 3 during the     for word; FRAME_COUNT 1
                                    long reset, pixels offered from
                                    the release on
-   ``test=reset_ports``            case small, ``disp_ready`` high,   no transfer and no ready, ``disp_valid`` or      R5
-                                   an APB read in every ``pclk``      ``pready`` high from the third edge to the
-                                   cycle; ``rst_n`` falls so that     release; the run fails unless a transfer was
-                                   its third ``clk`` edge is due for  due on that edge
-                                   a word, then for a pixel pair;
-                                   ``presetn`` so that its third
-                                   ``pclk`` edge ends an access
+   ``test=reset_traffic``          case small; 92 left pixels         DROP_COUNT up by 92, FRAME_COUNT up by 1 and     R5
+                                   without ``sof``, then one frame,   SYNC_ERR set after each reset, read twice; no
+                                   then a left line ended by ``eol``  transfer and no ready, ``disp_valid`` or
+                                   at x = 100; ``rst_n`` low for 4    ``pready`` high from the third edge to the
+                                   cycles 2 to 6 cycles after each    release; the run fails unless a transfer was
+                                   event, with no APB access          due on that edge
+                                   between; then ``disp_ready`` high
+                                   and an APB read in every ``pclk``
+                                   cycle, with ``rst_n`` falling so
+                                   that its third ``clk`` edge is
+                                   due for a word, then for a pixel
+                                   pair, and ``presetn`` so that its
+                                   third ``pclk`` edge ends an
+                                   access phase
    ``test=frame480``               case frame480 once, as in          every word; latency; one pixel per slot;         R6
                                    workload (not in the list)         FRAME_COUNT 1
    ==============================  =================================  ===============================================  ========
@@ -209,19 +210,17 @@ period of 1 ns.
    ``test=apb_reset``              634,294     8.9
    ``test=extremes``               634,902     8.5
    ``test=apb``                    34,874      0.8
-   ``test=reset_events``           363,174     7.4
-   ``test=reset_config``           318,802     7.7
-   ``test=reset_ports``            169,554     3.5
-   Total of the list               7,115,366   113.3
+   ``test=reset_config``           318,802     5.6
+   ``test=reset_traffic``          532,418     11.1
+   Total of the list               7,115,056   110.6
    ``test=frame480``               12,431,414  262
    ==============================  ==========  =======
 
-The three reset runs were timed in one batch of the thirteen, beside a
-layout run, in which ``core_reset`` took 13.7 s against the 7.5 s above, so
-their times are high. The sign-off asks that all runs together stay under
-40 s, because gate-level runs and mutants repeat them many times. The list
-takes about 113 s, so it misses that guideline by about 73 s, or a factor of
-2.8. The cause is the
+The two reset runs were timed in a batch of four runs beside a layout run,
+in which ``apb_reset`` took 14.4 s against the 8.9 s above, so their times
+are high. The sign-off asks that all runs together stay under 40 s, because
+gate-level runs and mutants repeat them many times. The list takes about
+111 s, so it misses that guideline by about 71 s, or a factor of 2.8. The cause is the
 design's simulation speed. Verilator runs the RTL at 50,000 to 80,000 cycles
 a second, depending on the run and on the load of the machine, and repeated
 measurements differ by about 10%. A frame costs at least its drain and flush
