@@ -11,6 +11,8 @@ This note gives chip integration the supply drop and the timing margins at
 the embedded PVT monitor ``u_pvt_monitor`` of the release 1.1 layout, run
 51, from the sign-off run 52 of ``make signoff`` on a clean checkout of
 commit 1fdeb92 (*Release 1.1, Runs 51 to 53*), which ended SIGNOFF PASS.
+The reset repair's layout, which is not signed off, gives the same drop at
+the monitor's pins, 0.170% on VDD and 0.087% on VSS (run 57).
 
 1. Placement and Supply
 =======================

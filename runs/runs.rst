@@ -75,6 +75,12 @@ synthesized netlist up to run 7 and instances of the layout after it.
    51   clean rebuild       2      98,364   13,177        +43.5   0.0     +6.2     0         0       release_1_1.rst
    52   sign-off, clean     2      87,476   12,861        +41.6   n/a     +6.2     n/a       0       release_1_1.rst
    53   release sign-off    2      87,476   12,861        +41.6   n/a     +6.2     n/a       0       release_1_1.rst
+   54   clean rebuild       2      98,266   13,177        +27.2   0.0     +3.9     0         0       reset_repair.rst
+   55   testbench, resets   2      RTL      n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
+   56   CI, failed design   2      76,993   n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
+   57   sign-off, rtl fail  2      87,378   12,860        +37.4   n/a     +3.9     n/a       0       reset_repair.rst
+   58   rtl check, synth    2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
+   59   rtl check, 1.1      2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
    ===  ==================  =====  =======  ============  ======  ======  =======  ========  ======  ===================
 
 Areas are the standard-cell area of the netlist or layout that the cell count
@@ -148,3 +154,12 @@ views; its instance count and area are the hold stage's (flow area) and its
 slacks the ECO's extraction of the routed layout. Run 52 is that command's
 sign-off run and run 53 the release run (``--release``) on the same build,
 with sign-off's standard-cell area.
+Run 54 is the clean ``make signoff`` of the reset repair (commit aceef44)
+through the views; its instance count and area are the hold stage's (flow
+area) and its slacks the ECO's extraction of the routed layout before any
+change. Run 55 is the testbench's reset runs on the RTL before and after
+the repair, run 56 ``.ci/run`` of commit c6a6451, stopped by the sign-off's
+design check, whose cell count is its global placement's, and run 57 the
+sign-off step of run 54, with sign-off's standard-cell area. Runs 58 and
+59 are the sign-off's ``rtl`` check alone on the synthesized netlists with
+scan of the repair and of release 1.1.

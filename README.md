@@ -9,28 +9,44 @@ region for 64 disparities, smooths it along each scanline and emits one
 
 ![Floorplan of the final layout](doc/floorplan.png)
 
-The picture shows the release 1.1 layout (run 51) without its routing and
-supply grid (`IMAGE_STAGE=6_final IMAGE_ROUTING=0 IMAGE_WIDTH=900 make
+The picture shows the reset repair's layout (run 54) without its routing
+and supply grid, drawn byte for byte as release 1.1's (run 51) (`IMAGE_STAGE=6_final IMAGE_ROUTING=0 IMAGE_WIDTH=900 make
 flow-image`): the two columns of right-row macros face the central corridor,
 the 256 x 128 pairs hold the four corners, and the PVT monitor stands in the
-corridor at (0.40 W, 0.60 H) inside its 2 um halo. doc/layout.png shows the
-same layout with its signal routing.
+corridor at (0.40 W, 0.60 H) inside its 2 um halo. doc/layout.png shows run
+54's layout with its signal routing.
 
 ## Status
 
-Release 1.1 is signed off. A clean clone of commit eee64d5 with an empty
-build folder ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record`. While its
-tree stage ran, the clone moved to commit 1fdeb92, whose changes touch only
-the hold stage and the ECO, so every stage read the files of commit 1fdeb92
-(run 51). The router was killed by the kernel for memory when a sign-off
-run of an older layout shared the machine, and `make signoff` was started
-again on the same folder, which redid detailed routing and every later
-stage. The sign-off command then ended SIGNOFF PASS with 28 checks passed,
-gate-level runs included (run 52), and every own check passed.
-`signoff run signoff/cbca.toml --release` on the same build compared the
-lock and the recorded figures as well, and ended SIGNOFF PASS with 29
-checks passed (run 53). The record is runs/release_1_1.rst, with the check
-lines of both runs in runs/excerpts/.
+The layout of the reset repair is not signed off, and release 1.1 stays the
+released design. The repair mends three faults in the reset handling of
+release 1.1 (runs/reset_repair.rst, section 1). A clean clone of commit
+aceef44 with an empty build folder ran `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` (run 54). While its hold stage and detailed
+routing ran, the clone moved to commit c7da6f5, whose changes touch only
+the testbench, design.json's run list and documents, none of them an input
+of a flow stage. That make was stopped as its sign-off step began, to run
+the step with `--release --record`, which the command refuses, and the
+step then ran on the same folder, with every stage up to date, by `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` (run 57). The sign-off command
+ended SIGNOFF FAIL with 27 checks passed: only its `rtl` check
+failed, which compares the final netlist with the RTL. It found 2 of 56
+outputs (`prdata[27]` and `prdata[31]`), 7,624 of 15,632 register next
+states and 19 of 4,324 macro inputs unequal, with 284 registers of the RTL
+and 30 of the netlist unpaired. The `equiv` check, which compares the same
+final netlist with the synthesized one, passed, as did every gate-level
+run on both netlists, and the `rtl` check alone passed 7 of 7 items on the
+same commit's synthesized netlist with scan (run 58). The failure therefore
+lies in how the check pairs the final netlist's registers with the RTL,
+and it stands in signoff/pending as a `tool:` row, with those two runs in
+place of the check (runs/reset_repair.rst, sections 4 and 5). No release run
+was made, because the release bars allow no open item. The record is runs/reset_repair.rst, with the check lines in
+runs/excerpts/.
+
+Release 1.1 (commit 86e98f5, runs 51 to 53) stays buildable from its
+commit. Its flow scripts are those of the repair. No ECO script or patch
+of an earlier layout lies outside the flow, whose ECO stage
+(flow/eco.tcl) runs in every build.
 
 Release 1.0 (commit cad0925, runs 31 to 34) stays buildable from its
 commit. A second clean rebuild of it did not sign off, because its
@@ -41,34 +57,70 @@ passed with these settings. `LANES` is 2, the value nearest the planned
 50,000 cells after the first synthesis, so the engine takes one pixel
 every 32 cycles.
 
-The table gives each target of the specification against its figure in the
-release 1.1 runs 52 and 53 (commit 1fdeb92), with runs/runs.rst listing
-every run.
+The table gives each target of the specification against its figure in
+run 57, the sign-off of the reset repair's layout (commit aceef44, run 54),
+with runs/runs.rst listing every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz | +41.6 ps WNS at SS, +179.5 ps at TT, +246.7 ps at FF in the functional mode; +708.8 ps at SS in the shift mode | run 52 |
-| Hold at SS, TT and FF | met | +17.8 ps at SS, +15.6 ps at TT, +6.2 ps at FF in both modes | run 52 |
-| Slew, capacitance, fanout | kit limits | no pin over its slew or capacitance limit at any corner (worst slew 300.8 ps against 320 at SS) | run 52 |
-| Clock-pin slew at TT | at most 60 ps | 52.5 ps at most; port-register skew at SS 42.9 ps on clk (limit 50), 15.6 ps on pclk (limit 200) | run 52 |
-| Clock insertion delay at SS | none stated | 371.8 to 454.4 ps over the 15,153 `clk` flops (release 1.0: 394.0 to 465.3 ps) | physical report, run 52 |
-| Cells | about 50,000 (estimate) | 77,282 at synthesis, 87,476 standard cells (12,860.6 um²) routed | run 52 |
-| Pixel rate | 64 / LANES cycles a pixel | 32 cycles at LANES = 2 | bench workload, run 52 |
-| Frame rate | 150 x LANES / 4 frames/s | 80.4 frames/s (160.8 scaled to four lanes) | bench workload, run 52 |
-| Latency | 7 rows + 22 pixel periods | 179,842 of 179,904 cycles | bench workload, run 52 |
-| Outline | fixed at RTL freeze | 332.262 x 256.770 um (85,315 um²), within the 85,200 to 85,400 um² fixed at RTL freeze | floorplan check and goals, run 52 |
-| Utilization | 52% at the start | 55.2% routed | run 52 |
-| Monitor centre and keep-out | (0.40 W, 0.60 H), N, 2 um halo, no M1 to M4 | within 0.03 um, N, fixed; no cell within 2 um, M1 to M4 obstructed | floorplan check, run 52 |
+| Core clock, setup at SS with OCV | 1.0 GHz | +37.4 ps WNS at SS, +176.8 ps at TT, +232.7 ps at FF in the functional mode; +725.8 ps at SS in the shift mode | run 57 |
+| Hold at SS, TT and FF | met | +26.9 ps at SS, +19.2 ps at TT, +3.9 ps at FF in both modes | run 57 |
+| Slew, capacitance, fanout | kit limits | no pin over its slew or capacitance limit at any corner (worst slew 309.6 ps against 320 at SS) | run 57 |
+| Clock-pin slew at TT | at most 60 ps | 54.1 ps at most; port-register skew at SS 47.6 ps on clk (limit 50), 10.2 ps on pclk (limit 200) | run 57 |
+| Clock insertion delay at SS | none stated | 385.4 to 470.1 ps over the 15,150 `clk` flops (release 1.1: 371.8 to 454.4 ps) | physical report, run 57 |
+| Cells | about 50,000 (estimate) | 77,242 at synthesis, 87,378 standard cells (12,859.9 um²) routed | run 57 |
+| Pixel rate | 64 / LANES cycles a pixel | 32 cycles at LANES = 2 | bench workload, run 57 |
+| Frame rate | 150 x LANES / 4 frames/s | 80.4 frames/s (160.8 scaled to four lanes) | bench workload, run 57 |
+| Latency | 7 rows + 22 pixel periods | 179,842 of 179,904 cycles | bench workload, run 57 |
+| Outline | fixed at RTL freeze | 332.262 x 256.770 um (85,315 um²), within the 85,200 to 85,400 um² fixed at RTL freeze | floorplan check and goals, run 57 |
+| Utilization | 52% at the start | 55.2% routed | run 57 |
+| Monitor centre and keep-out | (0.40 W, 0.60 H), N, 2 um halo, no M1 to M4 | within 0.03 um, N, fixed; no cell within 2 um, M1 to M4 obstructed | floorplan check, run 57 |
 | Monitor pins | setup and hold met in both modes | met at SS and FF in both modes; hold at FF 28.7 ps at least (doc/monitor_note.rst) | monitor report, run 52 |
-| SLVT share | at most 32% | 6.60% routed (5,775 of 87,476 cells) | vt_mix, run 52 |
-| Scan | 16 chains by domain | 15 chains of 1,010 to 1,011 flops on clk and one of 262 on pclk, each shifting through the final netlist | scan check, run 52 |
-| Static IR drop | 2% per rail, 1% at the monitor | VDD 1.20% (8.40 mV), VSS 1.09% (7.66 mV); 0.17% and 0.09% at the monitor (estimates: macro power as configured) | sign-off ir and monitor_ir, run 52 |
-| Power | none stated | 117.8 mW at TT on the workload, 92.8 mW of it in macros (estimate) | sign-off power, run 52 |
-| DRC and LVS | no class beyond a stock block's | 258 rules, 0 violations; 0 opens and 0 shorts on 91,716 nets | run 52 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run 52); with `--release`, 29 passed, lock and record included (run 53) | runs 52 and 53 |
+| SLVT share | at most 32% | 7.62% routed (6,659 of 87,378 cells) | vt_mix, run 57 |
+| Scan | 16 chains by domain | 15 chains of 1,009 to 1,010 flops on clk and one of 262 on pclk, each shifting through the final netlist | scan check, run 57 |
+| Static IR drop | 2% per rail, 1% at the monitor | VDD 1.79% (12.5 mV), VSS 1.81% (12.7 mV); 0.17% and 0.09% at the monitor (estimates: macro power as configured) | sign-off ir and monitor_ir, run 57 |
+| Power | none stated | 118.3 mW at TT on the workload, 92.8 mW of it in macros (estimate) | sign-off power, run 57 |
+| DRC and LVS | no class beyond a stock block's | 258 rules, 0 violations; 0 opens and 0 shorts on 91,618 nets | run 57 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed and `rtl` failed (the final netlist against the RTL); release 1.1 passed all 28 (run 52) and its release run 29 (run 53) | run 57 |
 
 Figures on SRAM paths rest on the SRAMs' typical-only timing views, derated
 by 10%, and are estimates.
+
+## Reset Repair
+
+The reset repair, meant for release 1.2, keeps the outline, lane count,
+limits and flow of release 1.1 (commit aceef44, runs/reset_repair.rst).
+
+- Events that wait on the core side of the status handshake, and a
+  snapshot in flight, now outlive a reset of `rst_n` alone. That side
+  clears only while both resets are asserted, seen through a synchronizer
+  of the APB reset on `clk`.
+- The reload request rises in the first cycle after the core's reset, so
+  shadow writes and a commit made while `rst_n` is held low are taken and
+  used by the first frame after the release.
+- `left_ready`, `right_ready`, `disp_valid` and `pready` fall on the edge at
+  which the distributed reset asserts, because their registers also clear
+  from the reset synchronizer's first plain flip-flop.
+- The testbench has two new runs, `reset_traffic` and `reset_config`, which
+  failed on release 1.1 and pass on the repair, and its standing reset
+  checks begin at the third edge, as the verification plan states.
+- The interface and the specification give the scan ports' budgets in
+  both modes, and state the behaviour of OVERFLOW, a held `sof` at ENABLE
+  low, PVT_STATUS after `presetn`, the timing of a write, COMMIT_PENDING,
+  a stream in seek and the reset of each handshake port.
+
+The table compares the sign-off figures of release 1.1 with those of the
+repair's layout.
+
+| Figure | Release 1.1 (run 52) | Reset repair (run 57) |
+|---|---|---|
+| Standard-cell area at sign-off (goal at most 12,900 um²) | 12,860.6 um² (87,476 cells) | 12,859.9 um² (87,378 cells) |
+| Power at TT on the workload (goal at most 118.9 mW, estimate) | 117.8 mW | 118.3 mW |
+| Setup at SS, functional mode | +41.6 ps | +37.4 ps |
+| Hold at FF | +6.2 ps | +3.9 ps |
+| Routed layout before the ECO, setup and hold at SS, TT, FF | +43.5, +180.0, +246.6 ps; +17.8, +15.6, +6.2 ps | +27.2, +176.4, +232.1 ps; +26.9, +19.2, +3.9 ps (run 54) |
+| Cells of hold repair | 5,828 | +3.9 psCELLS |
+| Skew over all `clk` flops at SS | 82.5 ps | 84.8 ps |
 
 ## Release 1.1
 
@@ -149,9 +201,9 @@ runs/recovery.rst, runs/recovery_tree.rst or runs/release_1_1.rst.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0deca85, the last change to rtl/. The outline
-that 52% starting utilization gives from the 10,480 um² of cells at synthesis
-is fixed with it.
+The RTL was frozen at commit 0deca85. The outline that 52% starting
+utilization gives from the 10,480 um² of cells at synthesis is fixed with
+it.
 
 | Outline | Width x height | Area |
 |---|---|---|
@@ -162,16 +214,26 @@ Coverage runs in CI from the freeze on, and a later RTL change needs a reason
 from a report, a review or a failing test. Coverage reaches 99.7% of lines
 and 98.0% of branches (sign-off coverage check on commit 0deca85).
 
-The one change since the freeze copies the row store's colour-capture select
-per pixel item (commits 22c3dbf and e73eb0f), because its fan-out started
-the worst setup path of every routed layout since run 24. It adds 24 flops,
-163 cells and 15.9 um² at synthesis (77,282 cells, 10,496.4 um²), and leaves
-the outline as it is.
+Two changes came after the freeze, and both leave the outline as it is.
+The first copies the row store's colour-capture select per pixel item
+(commits 22c3dbf and e73eb0f), because its fan-out started the worst setup
+path of every routed layout since run 24. It adds 24 flops, 163 cells and
+15.9 um² at synthesis (77,282 cells, 10,496.4 um²). The second repairs the
+reset handling (commit aceef44), because the testbench's reset runs
+failed: status events were lost by a reset of `rst_n` alone, shadow writes
+and commits were refused while `rst_n` was held low, and a pixel, a word or
+an APB access completed on the edge at which the internal reset asserts.
+It gives 77,242 cells and 10,494.6 um² at synthesis (run 54).
 
 ## Open items
 
-Each missed target of release 1.1 stands in signoff/pending under a key of
-the project's own, with its figure and cause.
+Each missed target stands in signoff/pending, with its figure and cause.
+
+- The sign-off's `rtl` check failed on the reset repair's layout (run 57),
+  so that layout is not signed off and release 1.2 is not made. The check
+  passes on the synthesized netlist (run 58) and `equiv` proves the final
+  netlist equal to it, so the row is a `tool:` row; why the pairing fails
+  on the final netlist was not traced (runs/reset_repair.rst, section 5).
 
 - The hold-cell count, the skew aim and CI's 20 minutes are missed (see
   the release 1.1 table above and signoff/pending).
@@ -186,13 +248,21 @@ the project's own, with its figure and cause.
   failures at its first edges in `cbca_output` (`fifo_room`),
   `cbca_region_sum` (`slot_order`) and the four 240-word SRAM wrappers
   (`address_in_range`), which read the synchronized reset before it is
-  defined. The flush run then ends with BENCH PASS. These modules are not
-  changed.
+  defined. The flush run then ends with BENCH PASS. These assertions are
+  not changed.
 - The right-luma chip-enable mutant is caught with assertions off only by
   the testbench's RTL-probe build (`make bench-probes`), which the sign-off's
   own mutant run cannot use, so the sign-off still counts it as a survivor.
 - The testbench's runs take longer than the sign-off's 40 s guideline,
   because the design simulates at about 40,000 cycles/s.
+- In `reset_traffic` and `core_reset`, `rst_n` falls 0.37 ns after a
+  falling `clk` edge, 0.13 ns before the next rising edge, and
+  `reset_traffic` requires the internal reset to act on exactly the second
+  edge. The gate-level runs have no delays, so they keep that count; a run
+  with delays could see three edges, which the specification allows.
+- The short reset of `reset_config` (8 `clk` cycles) holds only one APB
+  write, which was taken before the repair too; only its long reset shows
+  the refused writes.
 - Repeatability is shown on one machine only. Two tree stages of run 50 and
   run 51 from equal inputs differed in 3 bytes of their databases, with
   equal reports, and every later stage then matched.
