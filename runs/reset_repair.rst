@@ -4,7 +4,7 @@
 .. ----------------------------------------------------------------------------
 
 ===============================================
-Reset Repair, Runs 54 to 59
+Reset Repair, Runs 54 to 60
 ===============================================
 
 1. Reset Faults and Their Tests (Run 55)
@@ -234,6 +234,17 @@ limit, with its worst point at ``clkbuf_leaf_84_clk`` (305.7, 254.6) near
 the north edge; power and IR drop rest on the configured macro power and
 are estimates. The command wrote the figures of runs/signoff.csv.
 
+The own checks of ``make signoff`` that followed all passed: the floorplan,
+Vt, scan shift and four-state checks, the monitor's IR drop (0.170% and
+0.087%) and slack (hold at FF 49.8 ps at least), the physical report with
+its bad inputs, the right-luma probes, the APB and row-store proofs and
+the views check with its bad copy. The make ended on the command's
+verdict alone (``signoff: failed: signoff signoff-verdict``). The physical
+report counts 5,750 cells of hold repair in 335.5 um2 (5,828 in run 52),
+1,869 clock pads (1,704) and 84.8 ps of skew over all ``clk`` flops at SS
+(82.5 ps), with insertion delays from 385.4 to 470.1 ps
+(runs/excerpts/cells_run57.txt and clock_run57_ss.txt).
+
 5. The rtl Check on the Synthesized Netlist (Runs 58 and 59)
 ============================================================
 
@@ -261,6 +272,13 @@ f3008f40f682, and it passed as well (7 of 7 items, 1,797 s, with 14 of
 the repair that the check sees on a synthesized netlist; whether the
 check now fails on release 1.1's final netlist too was not run, because
 that layout was no longer on the machine.
+
+To find the stage that breaks the pairing, the same check alone was
+started on run 54's placed database (run 60), after the scan restitch,
+timing repair and detailed placement: it passed 7 of 7 items in 1,990 s.
+The pairing therefore still holds after placement. Probes on the tree
+stage's and the hold stage's databases were running when this record was
+written, and their results are not recorded.
 
 6. Not Checked and Open
 =======================

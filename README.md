@@ -29,14 +29,16 @@ of a flow stage. That make was stopped as its sign-off step began, to run
 the step with `--release --record`, which the command refuses, and the
 step then ran on the same folder, with every stage up to date, by `make
 signoff THREADS=8 SIGNOFF_FLAGS=--record` (run 57). The sign-off command
-ended SIGNOFF FAIL with 27 checks passed: only its `rtl` check
-failed, which compares the final netlist with the RTL. It found 2 of 56
+ended SIGNOFF FAIL with 27 checks passed, and every own check passed:
+only the command's `rtl` check failed, which compares the final netlist
+with the RTL. It found 2 of 56
 outputs (`prdata[27]` and `prdata[31]`), 7,624 of 15,632 register next
 states and 19 of 4,324 macro inputs unequal, with 284 registers of the RTL
 and 30 of the netlist unpaired. The `equiv` check, which compares the same
 final netlist with the synthesized one, passed, as did every gate-level
 run on both netlists, and the `rtl` check alone passed 7 of 7 items on the
-same commit's synthesized netlist with scan (run 58). The failure therefore
+same commit's synthesized netlist with scan (run 58) and on its placed
+database (run 60). The failure therefore
 lies in how the check pairs the final netlist's registers with the RTL,
 and it stands in signoff/pending as a `tool:` row, with those two runs in
 place of the check (runs/reset_repair.rst, sections 4 and 5). No release run
@@ -75,7 +77,7 @@ with runs/runs.rst listing every run.
 | Outline | fixed at RTL freeze | 332.262 x 256.770 um (85,315 um²), within the 85,200 to 85,400 um² fixed at RTL freeze | floorplan check and goals, run 57 |
 | Utilization | 52% at the start | 55.2% routed | run 57 |
 | Monitor centre and keep-out | (0.40 W, 0.60 H), N, 2 um halo, no M1 to M4 | within 0.03 um, N, fixed; no cell within 2 um, M1 to M4 obstructed | floorplan check, run 57 |
-| Monitor pins | setup and hold met in both modes | met at SS and FF in both modes; hold at FF 28.7 ps at least (doc/monitor_note.rst) | monitor report, run 52 |
+| Monitor pins | setup and hold met in both modes | met at SS and FF in both modes; hold at FF 49.8 ps at least (release 1.1: 28.7 ps, doc/monitor_note.rst) | monitor report, run 57 |
 | SLVT share | at most 32% | 7.62% routed (6,659 of 87,378 cells) | vt_mix, run 57 |
 | Scan | 16 chains by domain | 15 chains of 1,009 to 1,010 flops on clk and one of 262 on pclk, each shifting through the final netlist | scan check, run 57 |
 | Static IR drop | 2% per rail, 1% at the monitor | VDD 1.79% (12.5 mV), VSS 1.81% (12.7 mV); 0.17% and 0.09% at the monitor (estimates: macro power as configured) | sign-off ir and monitor_ir, run 57 |
