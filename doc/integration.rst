@@ -20,7 +20,7 @@ ended SIGNOFF PASS. Function, ports and registers are
 given in *Agouti-CBCA Cost Aggregation Engine* and *Agouti-CBCA Interface*.
 The reset repair that follows release 1.1 (commit ``aceef44``) changes only
 the behaviour at resets (interface, section 3), and its layout is not
-signed off (*Reset Repair, Runs 54 to 60*).
+signed off (*Reset Repair, Runs 54 to 62*).
 
 The outline was fixed at RTL freeze (commit ``0deca85``) and is given below.
 

@@ -4,7 +4,7 @@
 .. ----------------------------------------------------------------------------
 
 ===============================================
-Reset Repair, Runs 54 to 60
+Reset Repair, Runs 54 to 62
 ===============================================
 
 1. Reset Faults and Their Tests (Run 55)
@@ -276,9 +276,10 @@ that layout was no longer on the machine.
 To find the stage that breaks the pairing, the same check alone was
 started on run 54's placed database (run 60), after the scan restitch,
 timing repair and detailed placement: it passed 7 of 7 items in 1,990 s.
-The pairing therefore still holds after placement. Probes on the tree
-stage's and the hold stage's databases were running when this record was
-written, and their results are not recorded.
+The same check on the tree stage's database (run 61) and on the hold
+stage's (run 62) passed 7 of 7 items too, in 3,336 and 3,347 s. The
+pairing therefore breaks in detailed routing, the ECO (four cells swapped
+in place) or the final stage; which of these was not run.
 
 6. Not Checked and Open
 =======================

@@ -82,6 +82,8 @@ synthesized netlist up to run 7 and instances of the layout after it.
    58   rtl check, synth    2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
    59   rtl check, 1.1      2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
    60   rtl check, placed   2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
+   61   rtl check, tree     2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
+   62   rtl check, hold     2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
    ===  ==================  =====  =======  ============  ======  ======  =======  ========  ======  ===================
 
 Areas are the standard-cell area of the netlist or layout that the cell count
@@ -163,5 +165,5 @@ the repair, run 56 ``.ci/run`` of commit c6a6451, stopped by the sign-off's
 design check, whose cell count is its global placement's, and run 57 the
 sign-off step of run 54, with sign-off's standard-cell area. Runs 58 and
 59 are the sign-off's ``rtl`` check alone on the synthesized netlists with
-scan of the repair and of release 1.1, and run 60 the same on run 54's
-placed database.
+scan of the repair and of release 1.1, and runs 60 to 62 the same on run 54's
+placed, tree and hold stage databases.

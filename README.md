@@ -37,8 +37,8 @@ states and 19 of 4,324 macro inputs unequal, with 284 registers of the RTL
 and 30 of the netlist unpaired. The `equiv` check, which compares the same
 final netlist with the synthesized one, passed, as did every gate-level
 run on both netlists, and the `rtl` check alone passed 7 of 7 items on the
-same commit's synthesized netlist with scan (run 58) and on its placed
-database (run 60). The failure therefore
+same commit's synthesized netlist with scan (run 58) and on its placed,
+tree and hold stage databases (runs 60 to 62). The failure therefore
 lies in how the check pairs the final netlist's registers with the RTL,
 and it stands in signoff/pending as a `tool:` row, with those two runs in
 place of the check (runs/reset_repair.rst, sections 4 and 5). No release run
