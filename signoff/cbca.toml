@@ -9,9 +9,11 @@ design  = "design.json"
 # The final netlist simulates over 20 times slower than the synthesized one.
 # On run 36's hold-stage netlist the workload run took 2,271 s of CPU (100 s
 # on its synthesized netlist), beyond the 20-minute gate-level time-out, and
-# the flush run 721 s (29 s) (run 40). Four times the time-outs leave the
-# workload run twice its measured time on a core of its own.
-patience = 4
+# the flush run 721 s (29 s) (run 40). Under a whole run's load the rtl check
+# fell back to a cheaper reading of the RTL and a lower proof effort, and
+# failed, where alone it passed on the same database (runs 57 and 63). Eight
+# times the time-outs leave both their measured time under load.
+patience = 8
 
 [files]
 synth = "build/cbca/1_synth.v"

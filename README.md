@@ -121,7 +121,7 @@ repair's layout.
 | Setup at SS, functional mode | +41.6 ps | +37.4 ps |
 | Hold at FF | +6.2 ps | +3.9 ps |
 | Routed layout before the ECO, setup and hold at SS, TT, FF | +43.5, +180.0, +246.6 ps; +17.8, +15.6, +6.2 ps | +27.2, +176.4, +232.1 ps; +26.9, +19.2, +3.9 ps (run 54) |
-| Cells of hold repair | 5,828 | +3.9 psCELLS |
+| Cells of hold repair | 5,828 | 5,750 |
 | Skew over all `clk` flops at SS | 82.5 ps | 84.8 ps |
 
 ## Release 1.1
