@@ -281,7 +281,42 @@ stage's (run 62) passed 7 of 7 items too, in 3,336 and 3,347 s. The
 pairing therefore breaks in detailed routing, the ECO (four cells swapped
 in place) or the final stage; which of these was not run.
 
-6. Not Checked and Open
+6. The rtl Check on the Final Database (Runs 63 and 64)
+======================================================
+
+The netlists that the ``rtl`` check wrote from run 54's hold stage
+database (run 62) and from its final database (run 57) differ in four
+lines, the four cells that the ECO swapped to another flavour of the same
+function (``_111902_``, ``_132185_``, ``_132193_`` and ``place9518``). The
+same check alone then ran on two clones of commit 1e62b37 side by side,
+with 4 jobs each and no other work on the machine: on run 54's final
+database itself (run 63), and on its hold stage database with those four
+swaps made by a short OpenROAD script (run 64). Both passed.
+
+.. code-block:: text
+
+   run 63  PASS  rtl          7 of 7 items passed, 3069 s
+   run 64  PASS  rtl          7 of 7 items passed, 3043 s
+           note: not a full proof: 14 of 51379 compare points rest on 20000 random cycles (u_row_store.cost_table_q[0], u_row_store.cost_table_q[11], u_row_store.cost_table_q[12] and 11 more)
+           note: nothing fails under the pending row cbca:rtl in signoff 1.6d: remove the row if its fault is mended
+
+The database that failed in run 57 therefore passes alone. The check's
+folders show how the runs differed. In run 63 it read the RTL two ways,
+and the tool's step that followed, an ABC proof, ran with a limit of 3,000
+conflicts (``&fraig -x -C 3000``) about 17 minutes after the start. In run
+57, with the whole sign-off running 12 jobs, an hour passed between the
+second reading (14:20) and a third one, ``read_slang-optimised`` (15:22),
+and the proof then ran with a limit of 100 conflicts. The check took
+5,356 s there against 3,069 s alone. The pairing of registers that
+failed thus followed a cheaper path that the check took under load, not
+a change in the layout.
+
+The configuration now multiplies the time-outs by eight instead of four
+(``patience``), with that reason, and the ``tool:`` row was removed from
+signoff/pending. Neither change is an input of a flow stage, so run 54's
+stages stay up to date.
+
+7. Not Checked and Open
 =======================
 
 * The reset repair's layout is not signed off, and no release run was

@@ -84,6 +84,8 @@ synthesized netlist up to run 7 and instances of the layout after it.
    60   rtl check, placed   2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
    61   rtl check, tree     2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
    62   rtl check, hold     2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
+   63   rtl check, final    2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
+   64   rtl check, swaps    2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
    ===  ==================  =====  =======  ============  ======  ======  =======  ========  ======  ===================
 
 Areas are the standard-cell area of the netlist or layout that the cell count
@@ -167,3 +169,5 @@ sign-off step of run 54, with sign-off's standard-cell area. Runs 58 and
 59 are the sign-off's ``rtl`` check alone on the synthesized netlists with
 scan of the repair and of release 1.1, and runs 60 to 62 the same on run 54's
 placed, tree and hold stage databases.
+Run 63 is the same check alone on run 54's final database, and run 64 on
+its hold stage database with the ECO's four swaps made by script.
