@@ -13,14 +13,13 @@ Agouti-CBCA Integration Notes
 Agouti-CBCA (top module ``cbca``) is a flat hard block on ASAP7 that emits one
 16-bit disparity word for each left pixel of a rectified 640 x 480 stereo
 pair. It contains 22 single-port SRAM macros and one black-box PVT monitor, and
-its core clock runs at 1.0 GHz. These notes describe release 1.1: the
-layout of run 51, rebuilt by ``make signoff`` from a clean checkout of the
-commits up to ``1fdeb92``, and run 52, that command's sign-off run, which
-ended SIGNOFF PASS. Function, ports and registers are
-given in *Agouti-CBCA Cost Aggregation Engine* and *Agouti-CBCA Interface*.
-The reset repair that follows release 1.1 (commit ``aceef44``) changes only
-the behaviour at resets (interface, section 3), and its layout is not
-signed off (*Reset Repair, Runs 54 to 62*).
+its core clock runs at 1.0 GHz. These notes describe release 1.2: the
+layout of run 54, built by ``make signoff`` from a clean checkout of commit
+``aceef44``, and run 65, that command's sign-off step with the release
+bars, which ended SIGNOFF PASS (*Reset Repair, Runs 54 to 66*). Function,
+ports and registers are given in *Agouti-CBCA Cost Aggregation Engine* and
+*Agouti-CBCA Interface*. Release 1.2 differs from release 1.1 only in the
+behaviour at resets (interface, section 3).
 
 The outline was fixed at RTL freeze (commit ``0deca85``) and is given below.
 
@@ -33,19 +32,19 @@ The outline was fixed at RTL freeze (commit ``0deca85``) and is given below.
    Core  327.942 x 252.450    82,789
    ====  ===================  ===================
 
-The core is inset 2.16 um from the die on every side. Run 52 measured the same
-die (85,314.9 um\ :sup:`2`). The block holds 23 macros (32,534.8
-um\ :sup:`2`) and 87,476 standard cells, at 55.22% utilization of the core
-(physical report, run 52).
+The core is inset 2.16 um from the die on every side. Run 65 measured the same
+die (85,315 um\ :sup:`2`). The block holds 23 macros (32,534.8
+um\ :sup:`2`) and 87,378 standard cells, at 55.21% utilization of the core
+(physical report, run 65).
 
 Signal pins are placed in groups on M4 on the west and east edges and on M5
 on the south edge. The north edge carries no signal pin. West and east pins
 lie in the band between the north and south macro pairs, and south pins face
 the central corridor. The table counts the ports of *Agouti-CBCA Interface*,
 section 1, by the edge groups that the floorplan check holds them to. That
-check passed in run 52 with every port on its edge. The 196 signal pins and
+check passed in run 65 with every port on its edge. The 196 signal pins and
 the two supply pins give the 198 pins of the LEF abstract (views report,
-run 51).
+run 54).
 
 .. table:: Pins by edge
 
@@ -65,7 +64,7 @@ run 51).
 
 The block has one supply domain, VDD and VSS. Its supply pins are the M9
 straps, which run to the block boundary in 45 pin shapes a rail (sign-off IR
-check, run 52). M8 and M9 carry the chip's power into the block
+check, run 65). M8 and M9 carry the chip's power into the block
 (*Agouti-CBCA Cost Aggregation Engine*, section 11), and the LEF abstract
 gives the block's M8 and M9 straps as shapes of the VDD and VSS pins, so the
 chip grid connects to them. The block's own grid covers the core as below.
@@ -89,11 +88,11 @@ The LEF abstract obstructs M1 to M7 over the whole outline and leaves M8 and
 M9 to the chip, where the block's straps stand as supply pin shapes. The chip
 reaches the block's signals only at its edge pins, and no chip signal may be
 routed across the block below M8. Signal wiring inside the block stays on M2
-to M7 with M1 for cell pins, and run 52's routing check found no net above M7
+to M7 with M1 for cell pins, and run 65's routing check found no net above M7
 and no signal wire on M8 or M9.
 
-The static drop at TT, with ideal sources at the M9 pins, is 1.20% on VDD
-(8.40 mV) and 1.09% on VSS (7.66 mV) against 2% a rail (run 52). The drop at
+The static drop at TT, with ideal sources at the M9 pins, is 1.79% on VDD
+(12.5 mV) and 1.81% on VSS (12.7 mV) against 2% a rail (run 65). The drop at
 the chip's bumps comes on top. Both figures are estimates, because the macro
 power is a configured figure (section 8). The drop at the monitor is given in
 *PVT Monitor: IR Drop and Interface Slack*, section 2.
@@ -115,9 +114,9 @@ corridor, below the monitor. The placement is given below.
    ==============  ============================================================
    Item            Value
    ==============  ============================================================
-   Origin          (126.912, 149.040) um, floorplan report of run 51
+   Origin          (126.912, 149.040) um, floorplan report of run 54
    Centre          (132.912, 154.040) um against (132.905, 154.062) um,
-                   within 0.03 um (floorplan check, run 52)
+                   within 0.03 um (floorplan check, run 65)
    Orientation     N, fixed
    Halo            2 um on every side, free of cells
    Blocked layers  M1 to M4 over the monitor and its halo
@@ -148,27 +147,27 @@ The constraints assume data inputs driven by ``BUFx4_ASAP7_75t_R`` and a load
 of 5 fF on every output. The port budgets of *Agouti-CBCA Interface*,
 section 1, count from the mean clock arrival at the block's port registers.
 The chip must therefore balance each clock to that arrival, which is the
-block's insertion delay in the table below (clocks check, run 52, 240 port
-registers on clk and 165 on pclk).
+block's insertion delay in the table below (clocks check, run 65, 240 port
+registers on clk and 166 on pclk).
 
-.. table:: Insertion delay and port-register skew, run 52
+.. table:: Insertion delay and port-register skew, run 65
 
    =====  ======  ============  =============  ==========
    Clock  Corner  Mean arrival  Skew at ports  Skew limit
    =====  ======  ============  =============  ==========
-   clk    SS      377.4 ps      42.9 ps        50 ps
-   clk    TT      282.8 ps      34.5 ps        50 ps
-   clk    FF      229.4 ps      30.8 ps        50 ps
-   pclk   SS      142.7 ps      15.6 ps        200 ps
-   pclk   TT      104.3 ps      9.8 ps         200 ps
-   pclk   FF      82.7 ps       7.4 ps         200 ps
+   clk    SS      389.8 ps      47.6 ps        50 ps
+   clk    TT      293.3 ps      36.2 ps        50 ps
+   clk    FF      238.9 ps      31.4 ps        50 ps
+   pclk   SS      142.0 ps      10.2 ps        200 ps
+   pclk   TT      105.0 ps      14.4 ps        200 ps
+   pclk   FF      84.5 ps       15.7 ps        200 ps
    =====  ======  ============  =============  ==========
 
-Over the whole tree (physical report, run 52), clk reaches its
-15,153 flop clock pins between 371.8 and 454.4 ps at SS (mean 404.3 ps) and
-between 225.8 and 283.6 ps at FF (mean 245.0 ps), and the 22 SRAM clock pins
-between 320.8 and 397.5 ps at SS and 207.9 and 256.4 ps at FF. Clock-pin
-slew at TT is at most 52.5 ps against 60 ps (clocks check, run 52).
+Over the whole tree (physical report, run 65), clk reaches its
+15,150 flop clock pins between 385.4 and 470.1 ps at SS (mean 417.3 ps) and
+between 232.3 and 302.0 ps at FF (mean 255.0 ps), and the 22 SRAM clock pins
+between 327.0 and 401.4 ps at SS and 211.1 and 256.2 ps at FF. Clock-pin
+slew at TT is at most 54.1 ps against 60 ps (clocks check, run 65).
 
 Each domain has its own reset synchronizer. A reset port asserts
 asynchronously, and the distributed reset follows on clock edges as below.
@@ -198,7 +197,7 @@ must be 0 in operation.
 
 The block has full scan in 16 chains, reached at ``scan_in[15:0]`` and
 ``scan_out[15:0]`` on the south edge. No chain crosses a clock domain. The
-figures below are from the scan chain check of run 52, which shifted every
+figures below are from the scan chain check of run 65, which shifted every
 chain through the final netlist.
 
 .. table:: Scan
@@ -208,7 +207,7 @@ chain through the final netlist.
    ==============  ============================================================
    Shift mode      ``test_mode`` 1, ``scan_en`` 1, clk and pclk at 10 ns
                    (100 MHz)
-   Chains 0 to 14  clk, 1,010 or 1,011 flip-flops each
+   Chains 0 to 14  clk, 1,009 or 1,010 flip-flops each
    Chain 15        pclk, 262 flip-flops
    Shift budgets   4.0 ns each way on every data port
    Link polarity   QN to SI, so every link inverts
@@ -233,7 +232,7 @@ generated and not committed. ``make signoff`` builds them before the
 sign-off command. The views stage stops on any failed check, and
 ``make views-check`` reads them back and compares each model's port timing
 with flat timing in the model's mode within 10 ps. The figures are from the
-views report of run 51.
+views report of run 54.
 
 .. table:: Generated views
 
@@ -241,14 +240,14 @@ views report of run 51.
    View            Written by                        Corners or mode              Checked for
    ==============  ================================  ===========================  ==================================
    GDS             KLayout stream-out of the final   n/a                          DRC, 258 rules, 0 violations, and
-                   DEF, merged with the kit cells                                 LVS, 0 opens, 0 shorts (run 52)
+                   DEF, merged with the kit cells                                 LVS, 0 opens, 0 shorts (run 65)
    LEF abstract    ``write_abstract_lef``,           n/a                          a pin for every port (198), size
                    M1 to M7 blocked, M8 and M9                                    equal to the die, M1 to M7 blocked,
                    straps as supply pins                                          supply pins on M8 and M9
-   Netlist         ``write_verilog`` without taps,   n/a                          87,499 instances, as the database
+   Netlist         ``write_verilog`` without taps,   n/a                          87,401 instances, as the database
                    fill and decaps
-   Supply netlist  ``write_verilog`` with supplies   n/a                          1,151,671 instances, VDD port
-   SPEF            one extraction, copied to each    SS, TT, FF                   all 91,495 joined signal nets
+   Supply netlist  ``write_verilog`` with supplies   n/a                          1,151,554 instances, VDD port
+   SPEF            one extraction, copied to each    SS, TT, FF                   all 91,397 joined signal nets
                    corner
    Liberty         ``write_timing_model``, one       SS, TT, FF, function mode    every signal port, clock to output
                    session a corner                                               longer at SS than TT than FF
@@ -263,8 +262,8 @@ chip's stream-out must merge their layouts. The kit ships one
 set of extraction rules, so the three SPEF files carry the same nominal RC and
 only the cell libraries differ between the timing views. The Liberty models
 are written under the functional constraints, less the clock driving cell. Their
-clock-to-output delays at the smallest load run from 287.4 to 712.0 ps at SS,
-207.2 to 527.6 ps at TT and 158.9 to 420.4 ps at FF, equal in both modes.
+clock-to-output delays at the smallest load run from 277.4 to 708.4 ps at SS,
+207.0 to 548.3 ps at TT and 164.5 to 457.8 ps at FF, equal in both modes.
 
 The chip times the scan ports in the shift mode with the shift-mode models
 (``cbca_shift_ss.lib``, ``cbca_shift_tt.lib`` and ``cbca_shift_ff.lib``, each
@@ -279,7 +278,7 @@ The monitor's views are committed with the block: ``views/pvt_monitor.lef``,
 ``views/pvt_monitor_ss.lib``, ``views/pvt_monitor_tt.lib``,
 ``views/pvt_monitor_ff.lib`` and the behavioural model
 ``views/pvt_monitor.sv``. The layout and the sign-off checks use them, and
-the macros check of run 52 found the Liberty files and the model consistent
+the macros check of run 65 found the Liberty files and the model consistent
 with the abstract. The abstract is 12.000 x 10.000 um (120
 um\ :sup:`2`), class BLOCK. Its 24 signal pins (``clk``, ``start``,
 ``sel[3:0]``, ``count[15:0]``, ``done`` and ``alarm``) stand on M5 along the
@@ -312,10 +311,10 @@ given in *PVT Monitor: IR Drop and Interface Slack*, section 3.
 =============
 
 ``LANES`` is 2, so the engine takes one pixel every 32 cycles, 31.25
-Mpixel/s at 1.0 GHz. The workload run of the testbench in run 52 gives the
+Mpixel/s at 1.0 GHz. The workload run of the testbench in run 65 gives the
 cycle counts below.
 
-.. table:: Rate at LANES = 2, run 52
+.. table:: Rate at LANES = 2, run 65
 
    ============  ==================================  ================
    Figure        Target                              Measured
@@ -329,26 +328,26 @@ cycle counts below.
    ============  ==================================  ================
 
 Sign-off records the frame rate scaled to four lanes, 160.8 frames/s against
-150 (run 52), and 80.4 frames/s is that figure at two lanes. The counts come
+150 (run 65), and 80.4 frames/s is that figure at two lanes. The counts come
 from the register-level testbench with the clock at 1.0 GHz, a rate that the
 layout meets at SS (section 8).
 
 8. Known Limits and Estimates
 =============================
 
-The block is signed off: run 52 ended SIGNOFF PASS with 28 checks passed,
-and run 53 with the release bars (*Release 1.1, Runs 51 to 53*). Its
-tightest figures are setup +41.6 ps at SS and hold +6.2 ps at FF, on the
-routed layout as it stands, since the ECO found nothing to change.
+The block is signed off: run 65 ended SIGNOFF PASS with the release bars,
+29 checks passed (*Reset Repair, Runs 54 to 66*). Its tightest figures
+are setup +37.4 ps at SS and hold +3.9 ps at FF, after the ECO swapped four
+cells of the routed layout to another flavour in place.
 
 The SRAM macros have typical timing views only. The constraints derate their
 cells by 10% each way, and every figure on an SRAM path is an estimate.
-Hold repair put 2,761 delay cells on paths to and from SRAM pins, whose
+Hold repair put 2,581 delay cells on paths to and from SRAM pins, whose
 need rests on those views.
 
 The power of the macros is the figure that the sign-off configuration states
 for each one (1.2 mW for each ``fakeram7_64x256``, 1.5 mW for each
-``fakeram_256x128`` and 0.3 mW for the monitor). The block's 117.8 mW at TT on
+``fakeram_256x128`` and 0.3 mW for the monitor). The block's 118.3 mW at TT on
 the workload, 92.8 mW of it in macros, is therefore an estimate, and so is
 every IR drop figure. Glitch power is left out, and no dynamic drop was
 solved.

@@ -8,11 +8,10 @@ PVT Monitor: IR Drop and Interface Slack
 =============================================
 
 This note gives chip integration the supply drop and the timing margins at
-the embedded PVT monitor ``u_pvt_monitor`` of the release 1.1 layout, run
-51, from the sign-off run 52 of ``make signoff`` on a clean checkout of
-commit 1fdeb92 (*Release 1.1, Runs 51 to 53*), which ended SIGNOFF PASS.
-The reset repair's layout, which is not signed off, gives the same drop at
-the monitor's pins, 0.170% on VDD and 0.087% on VSS (run 57).
+the embedded PVT monitor ``u_pvt_monitor`` of the release 1.2 layout, run
+54, from run 65, the sign-off step of ``make signoff`` with the release
+bars on a clean checkout of commit aceef44 (*Reset Repair, Runs 54 to
+66*), which ended SIGNOFF PASS.
 
 1. Placement and Supply
 =======================
@@ -32,23 +31,23 @@ power of a simulated workload (the bench's ``workload`` run at 1.0 GHz,
 drop at the monitor's supply pins is read from the solver's voltages by the
 project's own check (``make monitor-ir``).
 
-.. table:: Static IR drop, run 52
+.. table:: Static IR drop, run 65
 
    =========================  ===========  ==========  ===========
    Point                      Drop         Share       Limit
    =========================  ===========  ==========  ===========
-   VDD, worst on the rail     8.40 mV      1.20%       2%
-   VSS, worst on the rail     7.66 mV      1.09%       2%
-   VDD at the monitor         1.17 mV      0.17%       1%
-   VSS at the monitor         0.60 mV      0.09%       1%
+   VDD, worst on the rail     12.5 mV      1.79%       2%
+   VSS, worst on the rail     12.7 mV      1.81%       2%
+   VDD at the monitor         1.19 mV      0.17%       1%
+   VSS at the monitor         0.61 mV      0.09%       1%
    =========================  ===========  ==========  ===========
 
-The block draws 117.8 mW on the workload, 92.8 mW of it in the macros. The
+The block draws 118.3 mW on the workload, 92.8 mW of it in the macros. The
 SRAMs' power is the figure that the sign-off configuration states for each
 macro, and the monitor's 0.3 mW likewise, so the power and the drop are
 estimates. The rails' worst points both lie at the clock buffer
-``clkbuf_4_5_0_clk`` (VDD at (90.45, 201.15) um, VSS at (90.45, 201.42)
-um), away from the monitor.
+``clkbuf_leaf_84_clk`` (VDD at (305.75, 254.61) um, VSS at (305.75, 254.34)
+um), near the north edge and away from the monitor.
 The drop at the chip's bumps comes on top: the sources here are ideal.
 
 3. Interface Slack
@@ -60,27 +59,29 @@ the project's own views of the monitor (``views/pvt_monitor_*.lib``). The
 figures below are from ``make monitor-report``: one OpenROAD session for each
 mode and corner, with the final SPEF.
 
-.. table:: Worst slack at the monitor's pins, run 52
+.. table:: Worst slack at the monitor's pins, run 65
 
    =====  ======  ================  ===========  ==========
    Mode   Corner  Pins              Setup        Hold
    =====  ======  ================  ===========  ==========
-   func   SS      inputs (5)        3,602.2 ps   79.9 ps
-   func   SS      outputs (18)      3,412.4 ps   145.4 ps
-   func   FF      inputs (5)        3,724.6 ps   28.7 ps
-   func   FF      outputs (18)      3,629.9 ps   59.8 ps
-   shift  SS      inputs (5)        9,602.2 ps   79.9 ps
-   shift  SS      outputs (18)      9,412.4 ps   145.4 ps
-   shift  FF      inputs (5)        9,724.6 ps   28.7 ps
-   shift  FF      outputs (18)      9,629.9 ps   59.8 ps
+   func   SS      inputs (5)        3,596.1 ps   152.1 ps
+   func   SS      outputs (18)      3,371.0 ps   116.1 ps
+   func   FF      inputs (5)        3,717.5 ps   67.4 ps
+   func   FF      outputs (18)      3,625.9 ps   49.8 ps
+   shift  SS      inputs (5)        9,596.1 ps   152.1 ps
+   shift  SS      outputs (18)      9,371.0 ps   116.1 ps
+   shift  FF      inputs (5)        9,717.5 ps   67.4 ps
+   shift  FF      outputs (18)      9,625.9 ps   49.8 ps
    =====  ======  ================  ===========  ==========
 
-The worst inputs are ``sel[1]`` from ``u_pvt_if.sel_q`` (setup) and
-``start`` from ``u_pvt_if.start_q`` (hold); the worst outputs are ``done`` to
-``u_pvt_if.done_q`` (setup) and ``count[8]`` to ``u_pvt_if.count_q[8]``
-(hold). Setup and hold are met at both corners in both modes. The tightest
-figure is hold at FF, 28.7 ps on ``start``, against the monitor's 15 ps
-hold requirement already counted in it.
+The worst inputs are ``start`` from ``u_pvt_if.start_q`` (setup at SS),
+``sel[1]`` from ``u_pvt_if.sel_q`` (setup at FF) and ``sel[0]`` (hold).
+The worst outputs are ``done`` to ``u_pvt_if.count_q`` (setup), ``alarm``
+to ``u_pvt_if.alarm_q`` (hold at SS) and ``count[12]`` to
+``u_pvt_if.count_q[12]`` (hold at FF). Setup and hold are met at both
+corners in both modes. The tightest figure is hold at FF, 49.8 ps on
+``count[12]``, with the monitor's clock-to-output of 70 ps at FF counted
+in it.
 
 4. Not Covered
 ==============

@@ -4,7 +4,7 @@
 .. ----------------------------------------------------------------------------
 
 ===============================================
-Reset Repair, Runs 54 to 62
+Reset Repair, Runs 54 to 66
 ===============================================
 
 1. Reset Faults and Their Tests (Run 55)
@@ -282,7 +282,7 @@ pairing therefore breaks in detailed routing, the ECO (four cells swapped
 in place) or the final stage; which of these was not run.
 
 6. The rtl Check on the Final Database (Runs 63 and 64)
-======================================================
+=======================================================
 
 The netlists that the ``rtl`` check wrote from run 54's hold stage
 database (run 62) and from its final database (run 57) differ in four
@@ -301,32 +301,83 @@ swaps made by a short OpenROAD script (run 64). Both passed.
            note: nothing fails under the pending row cbca:rtl in signoff 1.6d: remove the row if its fault is mended
 
 The database that failed in run 57 therefore passes alone. The check's
-folders show how the runs differed. In run 63 it read the RTL two ways,
-and the tool's step that followed, an ABC proof, ran with a limit of 3,000
-conflicts (``&fraig -x -C 3000``) about 17 minutes after the start. In run
-57, with the whole sign-off running 12 jobs, an hour passed between the
-second reading (14:20) and a third one, ``read_slang-optimised`` (15:22),
-and the proof then ran with a limit of 100 conflicts. The check took
-5,356 s there against 3,069 s alone. The pairing of registers that
-failed thus followed a cheaper path that the check took under load, not
-a change in the layout.
+folders show how the runs differed; each keeps the last ABC call of the
+check. In run 63 the RTL was read two ways, and the last call ran with a
+limit of 3,000 conflicts (``&fraig -x -C 3000``) on a graph of 144 kB,
+17 minutes after the start, and found no counterexample. In run 57, with
+the whole sign-off running 12 jobs, an hour passed between the second
+reading (14:20) and a third one, ``read_slang-optimised`` (15:22). The
+last call then ran with a limit of 100 conflicts on a graph of 1.1 MB and
+wrote 2 MB of counterexamples. The check took 5,356 s there against
+3,069 s alone. The pairing of registers that failed thus followed a path
+that the check took under load, not a change in the layout.
 
 The configuration now multiplies the time-outs by eight instead of four
 (``patience``), with that reason, and the ``tool:`` row was removed from
 signoff/pending. Neither change is an input of a flow stage, so run 54's
 stages stay up to date.
 
-7. Not Checked and Open
+7. Release Run (Run 65)
 =======================
 
-* The reset repair's layout is not signed off, and no release run was
-  made, because the release bars allow no open item.
-* ``.ci/run`` did not run end to end on the final commit. Its parts ran
-  apart: the sign-off's lock, design, bench, coverage and mutant checks on
-  commit c7da6f5 passed (mutants 2 of 2 items, with the four documented
-  survivors), and the early sign-off, the floorplan check with its bad
-  input, the Vt check and the scan check on run 54's global placement
-  passed.
+The clone of run 54 moved to commit 2b780f9, whose changes are the sign-off
+configuration's ``patience``, signoff/pending and documents. ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--release`` then found every stage from
+synthesis to the views up to date by its input digests, and ran the
+sign-off step with the release bars and the own checks on the same
+folder. The sign-off step took 6,693 s with 12 jobs.
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 6693 s
+           note: not a full proof: 14 of 51379 compare points rest on 20000 random cycles (u_row_store.cost_table_q[0], u_row_store.cost_table_q[11], u_row_store.cost_table_q[12] and 11 more)
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS cbca: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``rtl`` check read the RTL two ways, as in run 63, and took no third
+reading. Its last ABC call ran with 3,000 conflicts on the same 144 kB
+graph as in run 63, 74 minutes after the check started against 17
+minutes alone, and every register was paired. Of the 106 figures of the report, 105 equal run 57's; only
+the RTL simulation time differs (150.4 s against 181.6 s). The own checks
+of ``make signoff`` all passed (section 8).
+
+8. Own Checks of Run 65
+=======================
+
+The own checks that ``make signoff`` runs after the command all passed,
+and the make ended with ``signoff: the command and every own check
+passed``. Their figures equal run 57's, as the layout is the same.
+
+.. table:: Own checks of run 65
+
+   ==================  ===========================================================
+   Check               Result
+   ==================  ===========================================================
+   floorplan-final     11 items; utilization 55.21%, monitor centre within 0.03 um
+   vt-mix-final        SLVT 7.62% (6,659 of 87,378 standard cells)
+   scan-chains         16 chains shifted, 1,009 or 1,010 flops on clk, 262 on pclk;
+                       the swapped-link copy fails
+   xprop               31 items, no unknown control output after each reset
+   monitor-ir          0.170% on VDD, 0.087% on VSS
+   report-physical     5,750 cells of hold repair, 1,869 clock pads, skew 84.8 ps
+                       over all ``clk`` flops at SS; the bad inputs fail
+   monitor-report      hold at FF 49.8 ps at least, setup met in both modes
+   bench-probes        flush and core_reset pass, 15 and 23 right-luma lines checked
+   apb-proof           mutant equal under the APB rules, differs without the setup rule
+   row-store-proof     row store equal to release 1.0 at its ports; wrong copy fails
+   views-check         30 items; the damaged copy fails 13
+   ==================  ===========================================================
+
+9. Not Checked and Open
+=======================
+
+* The release run's sign-off step ran on run 54's folder, with every
+  stage up to date by its input digests. No second build from an empty
+  folder reached GDS in this record.
+* ``.ci/run`` passed in 2,151 s on the landing of commit 1e62b37, over
+  the 20-minute aim (signoff/pending).
+* Under a whole run's load the ``rtl`` check took 6,693 s with eight times
+  the time-outs (run 65). A busier machine could need more.
 * In ``reset_traffic`` and ``core_reset``, ``rst_n`` falls 0.13 ns before a
   rising ``clk`` edge, and ``reset_traffic`` requires the internal reset to
   act on exactly the second edge. The gate-level runs have no delays, so

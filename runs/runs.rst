@@ -86,6 +86,7 @@ synthesized netlist up to run 7 and instances of the layout after it.
    62   rtl check, hold     2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
    63   rtl check, final    2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
    64   rtl check, swaps    2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
+   65   release 1.2         2      87,378   12,860        +37.4   n/a     +3.9     n/a       0       reset_repair.rst
    ===  ==================  =====  =======  ============  ======  ======  =======  ========  ======  ===================
 
 Areas are the standard-cell area of the netlist or layout that the cell count
@@ -171,3 +172,5 @@ scan of the repair and of release 1.1, and runs 60 to 62 the same on run 54's
 placed, tree and hold stage databases.
 Run 63 is the same check alone on run 54's final database, and run 64 on
 its hold stage database with the ECO's four swaps made by script.
+Run 65 is the sign-off step of run 54's build with the release bars, run
+by ``make signoff`` at commit 2b780f9 with sign-off's standard-cell area.

@@ -9,7 +9,7 @@ region for 64 disparities, smooths it along each scanline and emits one
 
 ![Floorplan of the final layout](doc/floorplan.png)
 
-The picture shows the reset repair's layout (run 54) without its routing
+The picture shows release 1.2's layout (run 54) without its routing
 and supply grid, drawn byte for byte as release 1.1's (run 51) (`IMAGE_STAGE=6_final IMAGE_ROUTING=0 IMAGE_WIDTH=900 make
 flow-image`): the two columns of right-row macros face the central corridor,
 the 256 x 128 pairs hold the four corners, and the PVT monitor stands in the
@@ -18,35 +18,26 @@ corridor at (0.40 W, 0.60 H) inside its 2 um halo. doc/layout.png shows run
 
 ## Status
 
-The layout of the reset repair is not signed off, and release 1.1 stays the
-released design. The repair mends three faults in the reset handling of
-release 1.1 (runs/reset_repair.rst, section 1). A clean clone of commit
-aceef44 with an empty build folder ran `make signoff THREADS=8
+Release 1.2 is the signed-off design. It mends three faults in the reset
+handling of release 1.1 (runs/reset_repair.rst, section 1). A clean clone
+of commit aceef44 with an empty build folder ran `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` (run 54). While its hold stage and detailed
 routing ran, the clone moved to commit c7da6f5, whose changes touch only
 the testbench, design.json's run list and documents, none of them an input
-of a flow stage. That make was stopped as its sign-off step began, to run
-the step with `--release --record`, which the command refuses, and the
-step then ran on the same folder, with every stage up to date, by `make
-signoff THREADS=8 SIGNOFF_FLAGS=--record` (run 57). The sign-off command
-ended SIGNOFF FAIL with 27 checks passed, and every own check passed:
-only the command's `rtl` check failed, which compares the final netlist
-with the RTL. It found 2 of 56
-outputs (`prdata[27]` and `prdata[31]`), 7,624 of 15,632 register next
-states and 19 of 4,324 macro inputs unequal, with 284 registers of the RTL
-and 30 of the netlist unpaired. The `equiv` check, which compares the same
-final netlist with the synthesized one, passed, as did every gate-level
-run on both netlists, and the `rtl` check alone passed 7 of 7 items on the
-same commit's synthesized netlist with scan (run 58) and on its placed,
-tree and hold stage databases (runs 60 to 62). The failure therefore
-lies in how the check pairs the final netlist's registers with the RTL,
-and it stands in signoff/pending as a `tool:` row, with those two runs in
-place of the check (runs/reset_repair.rst, sections 4 and 5). No release run
-was made, because the release bars allow no open item. The record is runs/reset_repair.rst, with the check lines in
-runs/excerpts/.
+of a flow stage. Its sign-off step (run 57) passed 27 checks and failed
+the command's `rtl` check, which compares the final netlist with the RTL.
+Alone, that check passed on the same final database (run 63): under the
+load of the whole run it had taken a cheaper path and left 284 registers
+unpaired. The sign-off configuration now multiplies the command's
+time-outs by eight (commit 2b780f9). The clone then moved to that commit,
+and `make signoff THREADS=8 SIGNOFF_FLAGS=--release` found every stage up
+to date by its input digests and ran the sign-off step with the release
+bars (run 65). It ended SIGNOFF PASS with 29 checks passed, lock and
+record included, and every own check passed. The record is
+runs/reset_repair.rst, with the check lines in runs/excerpts/.
 
 Release 1.1 (commit 86e98f5, runs 51 to 53) stays buildable from its
-commit. Its flow scripts are those of the repair. No ECO script or patch
+commit. Its flow scripts are those of release 1.2. No ECO script or patch
 of an earlier layout lies outside the flow, whose ECO stage
 (flow/eco.tcl) runs in every build.
 
@@ -60,37 +51,37 @@ passed with these settings. `LANES` is 2, the value nearest the planned
 every 32 cycles.
 
 The table gives each target of the specification against its figure in
-run 57, the sign-off of the reset repair's layout (commit aceef44, run 54),
-with runs/runs.rst listing every run.
+run 65, the release run on release 1.2's layout (commit aceef44, run 54),
+with runs/runs.rst listing every run. Run 57 gave the same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz | +37.4 ps WNS at SS, +176.8 ps at TT, +232.7 ps at FF in the functional mode; +725.8 ps at SS in the shift mode | run 57 |
-| Hold at SS, TT and FF | met | +26.9 ps at SS, +19.2 ps at TT, +3.9 ps at FF in both modes | run 57 |
-| Slew, capacitance, fanout | kit limits | no pin over its slew or capacitance limit at any corner (worst slew 309.6 ps against 320 at SS) | run 57 |
-| Clock-pin slew at TT | at most 60 ps | 54.1 ps at most; port-register skew at SS 47.6 ps on clk (limit 50), 10.2 ps on pclk (limit 200) | run 57 |
-| Clock insertion delay at SS | none stated | 385.4 to 470.1 ps over the 15,150 `clk` flops (release 1.1: 371.8 to 454.4 ps) | physical report, run 57 |
-| Cells | about 50,000 (estimate) | 77,242 at synthesis, 87,378 standard cells (12,859.9 um²) routed | run 57 |
-| Pixel rate | 64 / LANES cycles a pixel | 32 cycles at LANES = 2 | bench workload, run 57 |
-| Frame rate | 150 x LANES / 4 frames/s | 80.4 frames/s (160.8 scaled to four lanes) | bench workload, run 57 |
-| Latency | 7 rows + 22 pixel periods | 179,842 of 179,904 cycles | bench workload, run 57 |
-| Outline | fixed at RTL freeze | 332.262 x 256.770 um (85,315 um²), within the 85,200 to 85,400 um² fixed at RTL freeze | floorplan check and goals, run 57 |
-| Utilization | 52% at the start | 55.2% routed | run 57 |
-| Monitor centre and keep-out | (0.40 W, 0.60 H), N, 2 um halo, no M1 to M4 | within 0.03 um, N, fixed; no cell within 2 um, M1 to M4 obstructed | floorplan check, run 57 |
-| Monitor pins | setup and hold met in both modes | met at SS and FF in both modes; hold at FF 49.8 ps at least (release 1.1: 28.7 ps, doc/monitor_note.rst) | monitor report, run 57 |
-| SLVT share | at most 32% | 7.62% routed (6,659 of 87,378 cells) | vt_mix, run 57 |
-| Scan | 16 chains by domain | 15 chains of 1,009 to 1,010 flops on clk and one of 262 on pclk, each shifting through the final netlist | scan check, run 57 |
-| Static IR drop | 2% per rail, 1% at the monitor | VDD 1.79% (12.5 mV), VSS 1.81% (12.7 mV); 0.17% and 0.09% at the monitor (estimates: macro power as configured) | sign-off ir and monitor_ir, run 57 |
-| Power | none stated | 118.3 mW at TT on the workload, 92.8 mW of it in macros (estimate) | sign-off power, run 57 |
-| DRC and LVS | no class beyond a stock block's | 258 rules, 0 violations; 0 opens and 0 shorts on 91,618 nets | run 57 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed and `rtl` failed (the final netlist against the RTL); release 1.1 passed all 28 (run 52) and its release run 29 (run 53) | run 57 |
+| Core clock, setup at SS with OCV | 1.0 GHz | +37.4 ps WNS at SS, +176.8 ps at TT, +232.7 ps at FF in the functional mode; +725.8 ps at SS in the shift mode | run 65 |
+| Hold at SS, TT and FF | met | +26.9 ps at SS, +19.2 ps at TT, +3.9 ps at FF in both modes | run 65 |
+| Slew, capacitance, fanout | kit limits | no pin over its slew or capacitance limit at any corner (worst slew 309.6 ps against 320 at SS) | run 65 |
+| Clock-pin slew at TT | at most 60 ps | 54.1 ps at most; port-register skew at SS 47.6 ps on clk (limit 50), 10.2 ps on pclk (limit 200) | run 65 |
+| Clock insertion delay at SS | none stated | 385.4 to 470.1 ps over the 15,150 `clk` flops (release 1.1: 371.8 to 454.4 ps) | physical report, run 65 |
+| Cells | about 50,000 (estimate) | 77,242 at synthesis, 87,378 standard cells (12,859.9 um²) routed | run 65 |
+| Pixel rate | 64 / LANES cycles a pixel | 32 cycles at LANES = 2 | bench workload, run 65 |
+| Frame rate | 150 x LANES / 4 frames/s | 80.4 frames/s (160.8 scaled to four lanes) | bench workload, run 65 |
+| Latency | 7 rows + 22 pixel periods | 179,842 of 179,904 cycles | bench workload, run 65 |
+| Outline | fixed at RTL freeze | 332.262 x 256.770 um (85,315 um²), within the 85,200 to 85,400 um² fixed at RTL freeze | floorplan check and goals, run 65 |
+| Utilization | 52% at the start | 55.2% routed | run 65 |
+| Monitor centre and keep-out | (0.40 W, 0.60 H), N, 2 um halo, no M1 to M4 | within 0.03 um, N, fixed; no cell within 2 um, M1 to M4 obstructed | floorplan check, run 65 |
+| Monitor pins | setup and hold met in both modes | met at SS and FF in both modes; hold at FF 49.8 ps at least (release 1.1: 28.7 ps; doc/monitor_note.rst) | monitor report, run 65 |
+| SLVT share | at most 32% | 7.62% routed (6,659 of 87,378 cells) | vt_mix, run 65 |
+| Scan | 16 chains by domain | 15 chains of 1,009 to 1,010 flops on clk and one of 262 on pclk, each shifting through the final netlist | scan check, run 65 |
+| Static IR drop | 2% per rail, 1% at the monitor | VDD 1.79% (12.5 mV), VSS 1.81% (12.7 mV); 0.17% and 0.09% at the monitor (estimates: macro power as configured) | sign-off ir and monitor_ir, run 65 |
+| Power | none stated | 118.3 mW at TT on the workload, 92.8 mW of it in macros (estimate) | sign-off power, run 65 |
+| DRC and LVS | no class beyond a stock block's | 258 rules, 0 violations; 0 opens and 0 shorts on 91,618 nets | run 65 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed; every own check of `make signoff` passed | run 65 |
 
 Figures on SRAM paths rest on the SRAMs' typical-only timing views, derated
 by 10%, and are estimates.
 
-## Reset Repair
+## Release 1.2
 
-The reset repair, meant for release 1.2, keeps the outline, lane count,
+Release 1.2 repairs the reset handling and keeps the outline, lane count,
 limits and flow of release 1.1 (commit aceef44, runs/reset_repair.rst).
 
 - Events that wait on the core side of the status handshake, and a
@@ -111,10 +102,10 @@ limits and flow of release 1.1 (commit aceef44, runs/reset_repair.rst).
   low, PVT_STATUS after `presetn`, the timing of a write, COMMIT_PENDING,
   a stream in seek and the reset of each handshake port.
 
-The table compares the sign-off figures of release 1.1 with those of the
-repair's layout.
+The table compares the sign-off figures of release 1.1 with those of
+release 1.2.
 
-| Figure | Release 1.1 (run 52) | Reset repair (run 57) |
+| Figure | Release 1.1 (run 52) | Release 1.2 (run 65) |
 |---|---|---|
 | Standard-cell area at sign-off (goal at most 12,900 um²) | 12,860.6 um² (87,476 cells) | 12,859.9 um² (87,378 cells) |
 | Power at TT on the workload (goal at most 118.9 mW, estimate) | 117.8 mW | 118.3 mW |
@@ -231,12 +222,10 @@ It gives 77,242 cells and 10,494.6 um² at synthesis (run 54).
 
 Each missed target stands in signoff/pending, with its figure and cause.
 
-- The sign-off's `rtl` check failed on the reset repair's layout (run 57),
-  so that layout is not signed off and release 1.2 is not made. The check
-  passes on the synthesized netlist (run 58) and `equiv` proves the final
-  netlist equal to it, so the row is a `tool:` row; why the pairing fails
-  on the final netlist was not traced (runs/reset_repair.rst, section 5).
-
+- Under the load of a whole sign-off run the `rtl` check took 6,693 s with
+  eight times the time-outs (run 65) and passed. With four times them it
+  took a cheaper path after an hour and failed (run 57). A busier machine
+  could need more.
 - The hold-cell count, the skew aim and CI's 20 minutes are missed (see
   the release 1.1 table above and signoff/pending).
 - The ECO's routed repair has not ended clean on this block: run 47's
