@@ -368,12 +368,69 @@ passed``. Their figures equal run 57's, as the layout is the same.
    views-check         30 items; the damaged copy fails 13
    ==================  ===========================================================
 
-9. Not Checked and Open
-=======================
+9. Rebuild to the Hold Stage (Run 66)
+=====================================
+
+A clean clone of commit 1fe57dd with an empty build folder ran ``make
+hold THREADS=8``, from synthesis through the hold stage, while run 65's
+own checks and a local CI run shared the machine. Its flow inputs equal
+those of run 54. The digests of synthesis through the lower tree stage
+equal run 54's, and the tree stage's differs.
+
+.. table:: Output digests of runs 54 and 66 (eight threads)
+
+   ==============  ============  ============
+   Stage           Run 54        Run 66
+   ==============  ============  ============
+   1_synth         ca7e5f104ceb  ca7e5f104ceb
+   2_floorplan     abd92e7ded78  abd92e7ded78
+   3_pdn           ee7b8095bb73  ee7b8095bb73
+   4_1_gpl         8a0556f6f212  8a0556f6f212
+   4_place         d4017ce3c057  d4017ce3c057
+   5_1_cts_lower   9f0a7fc0269e  9f0a7fc0269e
+   5_cts           4cf8d671377d  1d45f267c780
+   6_1_grt         34bf9238d7b5  b8e6f82bca69
+   6_1_hold        be90c9fe9d16  a0dfd504385d
+   ==============  ============  ============
+
+The two tree stage logs are equal, timing lines aside, up to the stage's
+last command, ``optimize_mirroring``:
+
+.. code-block:: text
+
+   run 54  [INFO DPL-0020] Mirrored 28682 instances
+           [INFO DPL-0022] HPWL after           781516.8 u
+   run 66  [INFO DPL-0020] Mirrored 28681 instances
+           [INFO DPL-0022] HPWL after           781516.9 u
+
+One cell's orientation thus differs, and every later stage follows from
+it. OpenROAD's pull request "dpl: make optimize_mirroring deterministic"
+addresses the same behaviour of this command; whether the installed
+OpenROAD (26Q2) holds that change was not checked. The figures stay close.
+
+.. table:: Hold stage reports of runs 54 and 66
+
+   ========================  ========================  ========================
+   Figure                    Run 54                    Run 66
+   ========================  ========================  ========================
+   Setup WNS at SS, TT, FF   +16.1, +166.2, +223.3 ps  +16.7, +164.0, +221.9 ps
+   Hold WNS at SS, FF        +25.4, +11.2 ps           +23.6, +11.1 ps
+   Instances                 98,266                    98,000
+   Cell area (flow)          13,176.7 um2              13,162.1 um2
+   ========================  ========================  ========================
+
+A rebuild of release 1.2 from its commit therefore gives a layout equal
+to run 54's through the lower tree stage and a near one after it, not the
+same bytes. Run 66 was not taken through routing.
+
+10. Not Checked and Open
+========================
 
 * The release run's sign-off step ran on run 54's folder, with every
   stage up to date by its input digests. No second build from an empty
-  folder reached GDS in this record.
+  folder reached GDS in this record, and the tree stage does not repeat
+  byte for byte (section 9), so a rebuild gives a near layout, not run
+  54's.
 * ``.ci/run`` passed in 2,151 s on the landing of commit 1e62b37, over
   the 20-minute aim (signoff/pending).
 * Under a whole run's load the ``rtl`` check took 6,693 s with eight times

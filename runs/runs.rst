@@ -87,6 +87,7 @@ synthesized netlist up to run 7 and instances of the layout after it.
    63   rtl check, final    2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
    64   rtl check, swaps    2      netlist  n/a           n/a     n/a     n/a      n/a       n/a     reset_repair.rst
    65   release 1.2         2      87,378   12,860        +37.4   n/a     +3.9     n/a       0       reset_repair.rst
+   66   rebuild to hold     2      98,000   13,162        +16.7   0.0     +11.1    n/a       n/a     reset_repair.rst
    ===  ==================  =====  =======  ============  ======  ======  =======  ========  ======  ===================
 
 Areas are the standard-cell area of the netlist or layout that the cell count
@@ -174,3 +175,5 @@ Run 63 is the same check alone on run 54's final database, and run 64 on
 its hold stage database with the ECO's four swaps made by script.
 Run 65 is the sign-off step of run 54's build with the release bars, run
 by ``make signoff`` at commit 2b780f9 with sign-off's standard-cell area.
+Run 66 is a rebuild of the same flow inputs from an empty folder through
+the hold stage, with the hold stage's figures.

@@ -254,9 +254,13 @@ Each missed target stands in signoff/pending, with its figure and cause.
 - The short reset of `reset_config` (8 `clk` cycles) holds only one APB
   write, which was taken before the repair too; only its long reset shows
   the refused writes.
-- Repeatability is shown on one machine only. Two tree stages of run 50 and
-  run 51 from equal inputs differed in 3 bytes of their databases, with
-  equal reports, and every later stage then matched.
+- The tree stage does not repeat byte for byte. A rebuild of release 1.2's
+  flow inputs (run 66) equalled run 54 through the lower tree stage, and
+  the tree stage's last command, `optimize_mirroring`, mirrored 28,681
+  cells against 28,682, so every later stage differs. Its hold stage came
+  within 0.6 ps of setup and 1.8 ps of hold of run 54's
+  (runs/reset_repair.rst, section 9). Repeatability is shown on one
+  machine only.
 
 ## Documents
 
